@@ -19,21 +19,14 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # ----------------------------------------------------------------------------
-# Channel keep-outs
+# Straps over the bank channels
 # ----------------------------------------------------------------------------
-# M7 over the bank channels is left to the crossbar buses that run north to
-# the datapath. Temporary M7 obstructions keep the straps off them and are
-# removed once the grid is built.
+# Runs up to L kept the M7 straps off the bank channels, for the crossbar
+# buses that run north there. Global routing in run L used 2.2% of M7, and
+# run H's worst static drop lay in a channel at the field's south edge, far
+# from any M7 feed point. The M7 straps now cross the channels like the
+# rest of the core.
 set layer_m7 [$tech findLayer M7]
-set channel_obstructions {}
-foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-        continue
-    }
-    set box [$blockage getBBox]
-    lappend channel_obstructions [odb::dbObstruction_create $block $layer_m7 \
-        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -62,10 +55,6 @@ define_pdn_grid -name macros -voltage_domains CORE -macro \
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
-
-foreach obstruction $channel_obstructions {
-    odb::dbObstruction_destroy $obstruction
-}
 
 # ----------------------------------------------------------------------------
 # Track share on M6 and M7

@@ -2,8 +2,8 @@
 
 [power.sources]
 VDD = [
-    ["M7", 11.740, 20.000],
-    ["M7", 56.540, 20.000],
+    ["M7", 18.140, 20.000],
+    ["M7", 62.940, 20.000],
     ["M7", 101.340, 20.000],
     ["M7", 139.740, 20.000],
     ["M7", 178.140, 20.000],
@@ -11,8 +11,8 @@ VDD = [
     ["M7", 261.340, 20.000],
     ["M7", 299.740, 20.000],
     ["M7", 338.140, 20.000],
-    ["M7", 11.740, 60.000],
-    ["M7", 56.540, 60.000],
+    ["M7", 18.140, 60.000],
+    ["M7", 62.940, 60.000],
     ["M7", 101.340, 60.000],
     ["M7", 139.740, 60.000],
     ["M7", 178.140, 60.000],
@@ -46,7 +46,7 @@ VDD = [
     ["M7", 171.740, 220.000]
 ]
 VSS = [
-    ["M7", 14.940, 20.000],
+    ["M7", 21.340, 20.000],
     ["M7", 59.740, 20.000],
     ["M7", 98.140, 20.000],
     ["M7", 142.940, 20.000],
@@ -55,7 +55,7 @@ VSS = [
     ["M7", 258.140, 20.000],
     ["M7", 302.940, 20.000],
     ["M7", 341.340, 20.000],
-    ["M7", 14.940, 60.000],
+    ["M7", 21.340, 60.000],
     ["M7", 59.740, 60.000],
     ["M7", 98.140, 60.000],
     ["M7", 142.940, 60.000],
