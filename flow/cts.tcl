@@ -79,15 +79,35 @@ clock_tree_synthesis \
 set cells_tree [llength [$block getInsts]]
 
 # ----------------------------------------------------------------------------
+# Arrivals on the built tree
+# ----------------------------------------------------------------------------
+# The constraints are read with the tree built, so that clocks propagate and
+# the balance target can be taken from the registers' arrivals.
+set ::clock_tree_built 1
+read_sdc constraints/humpback_plt_func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+source flow/balance_tree.tcl
+set balance_fraction 0.975
+set core_target [balance::percentile [balance::build core_clk] $balance_fraction]
+puts [format "core_clk register arrival at the %.1f%% point: %.1f ps (slow)" \
+    [expr {100 * $balance_fraction}] $core_target]
+
+# ----------------------------------------------------------------------------
 # Macros onto the register tree
 # ----------------------------------------------------------------------------
-# Leaf nets are found from the core_clk port down through the tree buffers,
-# stopping at clock gates. A leaf net is one that clocks a register.
-set leaves  {}
+# Tree nets are found from the core_clk port down through the tree buffers,
+# stopping at clock gates, so that no macro hangs on a gated net. A leaf net
+# is one that clocks a register.
+set leaves    {}
+set tree_nets {}
 set pending [list [list [[$block findBTerm core_clk] getNet] NULL]]
 while {[llength $pending] > 0} {
     lassign [lindex $pending 0] net driver
     set pending [lrange $pending 1 end]
+    if {$driver ne "NULL"} {
+        lappend tree_nets [list $net $driver]
+    }
     set clocks_register 0
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} {
@@ -108,13 +128,35 @@ while {[llength $pending] > 0} {
         lappend leaves [list $net $driver]
     }
 }
-puts "core_clk register leaf nets: [llength $leaves]"
+puts "core_clk tree nets: [llength $tree_nets], register leaf nets: [llength $leaves]"
 
-# Each macro clock pin gets a buffer of its own beside the pin, driven from
-# the net that feeds the nearest leaf buffer. The pin then sees the same
-# latency as that leaf's registers. Hung on the leaf net itself, the pin's
-# load slowed the leaf, and the output buffer's port registers on it came
-# 120 ps after the others (run H).
+# Each tree net's arrival is read at its driver's output.
+set tree_arrival [dict create]
+foreach entry $tree_nets {
+    lassign $entry net driver
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+        continue
+    }
+    set output [get_pins -quiet -of_objects $sta_net -filter "direction==output"]
+    if {[llength $output] != 1} {
+        continue
+    }
+    set arrival [get_property [lindex $output 0] arrival_max_rise]
+    if {[string is double -strict $arrival]} {
+        dict set tree_arrival [$net getName] $arrival
+    }
+}
+
+# Each macro clock pin gets a buffer of its own beside the pin. It hangs on
+# the tree net within 60 um of the pin whose arrival lies closest below the
+# registers' target less 60 ps (the buffer and its wire), so that the
+# balance step below pads the pin up to the target with a short chain. In
+# run L the pins took the latency of their nearest leaf, which for the
+# output buffer's SRAMs was one of the late branches (622 ps against
+# registers at 350 to 450 ps). Where no tree net lies in reach, the pin
+# takes the net that feeds its nearest leaf buffer.
+set macro_reach [expr {60 * $dbu}]
 set macro_buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set hung {}
 set index 0
@@ -123,21 +165,39 @@ foreach iterm $macro_clock_pins {
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     set best_net  NULL
+    set best_arrival -1e9
     set best_span 0
-    foreach leaf $leaves {
-        lassign $leaf net driver
+    foreach entry $tree_nets {
+        lassign $entry net driver
+        if {![dict exists $tree_arrival [$net getName]]} {
+            continue
+        }
         lassign [$driver getLocation] x y
         set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best_net eq "NULL" || $span < $best_span} {
-            set best_net    $net
-            set best_driver $driver
-            set best_span   $span
+        set arrival [dict get $tree_arrival [$net getName]]
+        if {$span <= $macro_reach && $arrival <= $core_target - 60.0 && $arrival > $best_arrival} {
+            set best_net     $net
+            set best_arrival $arrival
+            set best_span    $span
+        }
+    }
+    set rule "tree net in reach"
+    if {$best_net eq "NULL"} {
+        set rule "nearest leaf"
+        foreach leaf $leaves {
+            lassign $leaf net driver
+            lassign [$driver getLocation] x y
+            set span [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+            if {$best_net eq "NULL" || $span < $best_span} {
+                set best_net  [[$driver findITerm A] getNet]
+                set best_span $span
+            }
         }
     }
     if {$best_net eq "NULL"} {
-        error "no register leaf of core_clk for [[$iterm getInst] getName]"
+        error "no core_clk tree net for [[$iterm getInst] getName]"
     }
-    set parent_net [[$best_driver findITerm A] getNet]
+    set parent_net $best_net
     set buffer [odb::dbInst_create $block $macro_buffer_master macro_clkbuf_$index]
     set buffer_net [odb::dbNet_create $block macro_clk_$index]
     $buffer_net setSigType CLOCK
@@ -146,8 +206,8 @@ foreach iterm $macro_clock_pins {
     $iterm connect $buffer_net
     $buffer setLocation $pin_x $pin_y
     $buffer setPlacementStatus PLACED
-    lappend hung [format "%-40s %-5s %-36s %6.1f um" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$parent_net getName] [expr {double($best_span) / $dbu}]]
+    lappend hung [format "%-40s %-5s %-36s %6.1f um  %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$parent_net getName] [expr {double($best_span) / $dbu}] $rule]
     incr index
 }
 global_connect
@@ -162,9 +222,32 @@ estimate_parasitics -placement
 # ----------------------------------------------------------------------------
 # Constraints on the built tree
 # ----------------------------------------------------------------------------
-# Port budgets count from the registers' mean clock arrival, which exists
-# only now, so the constraints are read again.
-set ::clock_tree_built 1
+# Port budgets count from the registers' mean clock arrival, which the
+# macro buffers and legalization have moved, so the constraints are read
+# again before the balance.
+read_sdc constraints/humpback_plt_func.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Insertion-delay balance
+# ----------------------------------------------------------------------------
+# Subtrees and loads that lie at least 30 ps below the clock's target get a
+# buffer at their root, one per pass, until none has room (balance_tree.tcl).
+set cells_before_balance [llength [$block getInsts]]
+set balance_lines {}
+foreach clock_name {core_clk fab_clk} {
+    lassign [balance::clock $clock_name $balance_fraction 30.0 12] target passes buffers
+    lappend balance_lines [format "balance %-8s target %.1f ps, %d passes, %d buffers" \
+        $clock_name $target $passes $buffers]
+}
+puts [join $balance_lines "\n"]
+set balance_buffers [expr {[llength [$block getInsts]] - $cells_before_balance}]
+detailed_placement -max_displacement {150 150}
+global_connect
+
+# Port budgets count from the registers' mean arrival, which the balance
+# has moved, so the constraints are read once more.
 read_sdc constraints/humpback_plt_func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
@@ -267,6 +350,8 @@ puts $stats [format "setup_repair_cells             %d" [expr {$cells_setup - $c
 puts $stats [format "hold_buffers                   %d" [expr {$cells_hold - $cells_setup}]]
 puts $stats [format "clock_pin_slew_worst_ps        %.1f" $clock_slew_worst]
 puts $stats [format "clock_pins_over_60ps           %d" $clock_slew_over]
+puts $stats [format "balance_buffers                %d" $balance_buffers]
+puts $stats [join $balance_lines "\n"]
 puts $stats [format "macro_clock_pins               %d" [llength $hung]]
 puts $stats [join $hung "\n"]
 close $stats

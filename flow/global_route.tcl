@@ -30,7 +30,7 @@ set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.15
 
 # Over the bank macros no cell pin takes tracks, and M6 is the only level
-# layer left there, so M5 to M7 keep their whole capacity over the field.
+# layer left there, so M5 and M6 keep their whole capacity over the field.
 # With the derating, 736 of run H's 1,212 overflows lay over the macros.
 set field_boxes {}
 foreach inst [$block getInsts] {
@@ -45,7 +45,10 @@ set field_region [lmap index {0 1} {
 lappend field_region {*}[lmap index {2 3} {
     expr {double([tcl::mathfunc::max {*}[lmap box $field_boxes {lindex $box $index}]]) / $dbu}
 }]
-foreach layer_name {M5 M6 M7} {
+# M7 is left out: with the M7 straps across the channels, a region setting
+# on M7 gave it more derated capacity than it has (GRT-0053) and stopped
+# the router (GRT-0229) in a global-routing trial.
+foreach layer_name {M5 M6} {
     set_global_routing_region_adjustment $field_region -layer $layer_name -adjustment 0.0
 }
 puts [format "bank field region without derating: %.3f %.3f %.3f %.3f" {*}$field_region]
@@ -193,18 +196,50 @@ puts [join $zone_lines "\n"]
 # ----------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ----------------------------------------------------------------------------
-# Repaired nets are routed again by the incremental global route, as the
-# installed flow's own global-route stage does.
+# The order is the installed flow's own global-route stage: repair_design
+# on global-route parasitics, then legalization inside an incremental global
+# route, then repair_timing, and legalization inside a second incremental
+# global route. In run L, repair_design run inside the incremental global
+# route (so that every buffer it inserted was routed at once over a
+# congested field) had not finished its first iteration after three hours.
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 report_figures "before repair"
 
+# ----------------------------------------------------------------------------
+# Insertion-delay balance on global-route parasitics
+# ----------------------------------------------------------------------------
+# The routed clock wires are longer than the placement estimate where they
+# detour round the macros, so the tree stage's balance is done again here,
+# and the new buffers are routed by an incremental global route.
+source flow/balance_tree.tcl
+set balance::prefix clkbal_grt
+set grt_balance_lines {}
 global_route -start_incremental
+foreach clock_name {core_clk fab_clk} {
+    lassign [balance::clock $clock_name 0.975 30.0 6 global_routing] target passes buffers
+    lappend grt_balance_lines [format "balance %-8s target %.1f ps, %d passes, %d buffers (global route)" \
+        $clock_name $target $passes $buffers]
+}
+detailed_placement -max_displacement {150 150}
+global_route -end_incremental -allow_congestion
+puts [join $grt_balance_lines "\n"]
+estimate_parasitics -global_routing
+report_figures "after balance"
+
 repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement -max_displacement {150 150}
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+report_figures "after repair_design"
+
 repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_last_gasp
 repair_timing -hold -hold_margin 10
+global_route -start_incremental
 detailed_placement -max_displacement {150 150}
-global_route -end_incremental
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(FLOW_BUILD)/5_1_grt_congestion_post_repair.rpt
 check_placement -verbose
 
 # Cells added in this stage take the supplies
@@ -230,6 +265,7 @@ set stats [open $::env(FLOW_BUILD)/5_1_grt.txt w]
 puts $stats [format "setup_wns_ps     %.1f" $setup_wns]
 puts $stats [format "setup_tns_ps     %.1f" $setup_tns]
 puts $stats [format "hold_wns_ps      %.1f" $hold_wns]
+puts $stats [join $grt_balance_lines "\n"]
 puts $stats [join $zone_lines "\n"]
 close $stats
 puts [format "global route: setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" $setup_wns $setup_tns $hold_wns]
