@@ -61,7 +61,7 @@ $(eval $(call content_stamp,scan,flow/load.tcl flow/scan.tcl $(FLOW_BUILD)/3_pdn
 $(eval $(call content_stamp,global,flow/load.tcl flow/global_place.tcl $(FLOW_BUILD)/3_scan.odb $(SDC_FILES)))
 $(eval $(call content_stamp,place,flow/load.tcl flow/place.tcl $(FLOW_BUILD)/4_1_global.odb))
 $(eval $(call content_stamp,cts,flow/load.tcl flow/clock_groups.tcl flow/split_gates.tcl flow/balance_tree.tcl flow/cts.tcl $(FLOW_BUILD)/4_place.odb $(SDC_FILES)))
-$(eval $(call content_stamp,grt,flow/load.tcl flow/leaf_buffers.tcl flow/balance_tree.tcl flow/global_route.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILES)))
+$(eval $(call content_stamp,grt,flow/load.tcl flow/leaf_buffers.tcl flow/global_route.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILES)))
 $(eval $(call content_stamp,route,flow/load.tcl flow/detail_route.tcl $(FLOW_BUILD)/5_1_grt.odb))
 $(eval $(call content_stamp,eco,flow/load.tcl flow/eco.tcl $(FLOW_BUILD)/5_route.odb $(SDC_FILES)))
 $(eval $(call content_stamp,final,flow/load.tcl flow/final.tcl $(FLOW_BUILD)/5_3_eco.odb $(SDC_FILES)))

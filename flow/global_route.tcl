@@ -206,26 +206,10 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 report_figures "before repair"
 
-# ----------------------------------------------------------------------------
-# Insertion-delay balance on global-route parasitics
-# ----------------------------------------------------------------------------
-# The routed clock wires are longer than the placement estimate where they
-# detour round the macros, so the tree stage's balance is done again here,
-# and the new buffers are routed by an incremental global route.
-source flow/balance_tree.tcl
-set balance::prefix clkbal_grt
-set grt_balance_lines {}
-global_route -start_incremental
-foreach clock_name {core_clk fab_clk} {
-    lassign [balance::clock $clock_name 0.975 30.0 6 global_routing] target passes buffers
-    lappend grt_balance_lines [format "balance %-8s target %.1f ps, %d passes, %d buffers (global route)" \
-        $clock_name $target $passes $buffers]
-}
-detailed_placement -max_displacement {150 150}
-global_route -end_incremental -allow_congestion
-puts [join $grt_balance_lines "\n"]
-estimate_parasitics -global_routing
-report_figures "after balance"
+# The tree stage's insertion-delay balance is not repeated here: run in
+# the incremental global route, each inserted buffer was routed at once
+# through the congested field (GlobalRouter::updateDirtyRoutes under
+# insert_buffer), and the first pass had not ended after twelve minutes.
 
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
@@ -265,7 +249,6 @@ set stats [open $::env(FLOW_BUILD)/5_1_grt.txt w]
 puts $stats [format "setup_wns_ps     %.1f" $setup_wns]
 puts $stats [format "setup_tns_ps     %.1f" $setup_tns]
 puts $stats [format "hold_wns_ps      %.1f" $hold_wns]
-puts $stats [join $grt_balance_lines "\n"]
 puts $stats [join $zone_lines "\n"]
 close $stats
 puts [format "global route: setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" $setup_wns $setup_tns $hold_wns]
