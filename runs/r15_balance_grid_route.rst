@@ -96,6 +96,37 @@ the incremental global route. Each inserted buffer was routed at once
 process's stack), and the first pass had not ended after twelve minutes, so
 that repeat was taken out and the stage run again.
 
+The first full run of the stage in that order repaired slew on
+global-route parasitics (311 buffers, setup -264.4 to -161.1 ps) and setup
+(1,656 cells resized, 1,536 of them to a faster threshold voltage, 79
+buffers; setup -109.7 ps, TNS -18,168 ps), and then started hold repair on
+2,062 failing endpoints. Every hold buffer was again routed at once (the
+stack showed ``GlobalRouter::updateDirtyRoutes`` under
+``RepairHold::makeHoldDelay``), so the stage was stopped after eleven
+minutes of hold repair.
+
+The second run repaired hold on placement parasitics, on which only 140
+endpoints failed (worst -24.0 ps, scan inputs of the parent slots); 158
+buffers brought them to +10.0 ps. Legalization inside the incremental
+global route then stopped the process with a segmentation fault:
+
+.. code-block:: text
+
+   [INFO RSZ-0032] Inserted 158 hold buffers.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*) in /usr/local/bin/openroad.bin
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*) in /usr/local/bin/openroad.bin
+    4# odb::dbInst::setOrigin(int, int) in /usr/local/bin/openroad.bin
+    6# dpl::Opendp::updateDbInstLocations() in /usr/local/bin/openroad.bin
+
+The hold buffers' nets had been made while the parasitics came from
+placement, so the global router had never been given them. The third run,
+at commit ``6a93678``, hands them to the router once, by an estimate on
+global-route parasitics, before legalization. The gap between the two hold
+figures (2,062 endpoints at -66.8 ps on global-route parasitics, 140 at
+-24.0 ps on placement parasitics) is the routed clock wires' share, and is
+left to the ECO stage, which repairs on extracted parasitics.
+
 The field's region setting now leaves M7 out. With M7 in it, a trial
 router reported more derated M7 capacity than M7 has (2,526,181 against
 1,411,520 tracks) and stopped with ``GRT-0229`` (an edge usage of 65,535).
@@ -155,4 +186,31 @@ open with run M's figure.
 5. Detailed routing, ECO and sign-off
 =====================================
 
-Run M had not reached detailed routing when this section was last written.
+Run M had not reached detailed routing when this record was last written:
+the third run of its global-route stage was under way, and detailed
+routing (about 50 minutes), the ECO, the final stage and ``make signoff``
+(about two hours) were still ahead, so no sign-off figure of run M exists
+and the figures of record are still run H's (R12). The drop of the grid of
+section 1 is not yet measured.
+
+6. Open after run M
+===================
+
+- Global routing leaves 1,054 overflows after the tree, 779 of them over
+  the bank macros and 229 at the inner corner; before the tree the same
+  placement routes with 76. Three attempts are recorded (the fence of R13,
+  full M5 and M6 capacity over the field in R13 and here, the crossbar box
+  of section 4); the next cause to work on is the clock tree's own wiring
+  over the field, which the tree builder routes on M4 to M7 with M6 as the
+  only horizontal layer over the macros.
+- Setup reads -264.4 ps on global-route parasitics against -18.9 ps on
+  placement parasitics after the tree, and -109.7 ps after the stage's
+  repair. Long nets that detour round the field on M2 to M4, while M5 to M7
+  carry 24%, 27% and 5% of their capacity, are the likely cause; it has not
+  been traced path by path.
+- The tree's register groups lie within 90 ps of each other, but
+  ``report_clock_skew`` still gives 143 ps of setup skew between registers
+  behind differently loaded gate copies.
+- Hold repair on global-route parasitics routes each buffer at once and is
+  too slow at this congestion; the stage repairs hold on placement
+  parasitics and leaves the rest to the ECO.

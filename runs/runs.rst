@@ -29,6 +29,10 @@ K    e7aa823  placement      -1.3      -3.0      +10.3                     146,9
 L    ef9d6cc  placement      -1.3      -3.0      +10.3                     146,970  21,864        R13
 L    ef9d6cc  clock tree     -53.3     -26,347   -94.8                                             R13
 L    ef9d6cc  global route   -273.9    -142,759  -144.8     1,143                                 R13
+M    8413a0e  placement      -1.4      -1.8      +10.1                     146,884  21,857        R15
+M    543e375  clock tree     -18.9     -1,975    -23.9                                            R15
+M    ece5c64  global route   -264.4    -77,503   -66.9      1,054                                 R15
+M    ece5c64  GR repair      -109.7    -18,168                                                    R15
 ===  =======  =============  ========  ========  =========  ========  ===  =======  ============  ========
 
 Run A kept SLVT in synthesis (39.1%, over the 32% limit) and was not placed.
@@ -50,6 +54,12 @@ registered gate enables. K stopped during the tree stage's hold repair when
 its machine was shut down, and L repeated it from an empty ``build/`` with
 the same inputs and gave the same placement. L's global-route row is before
 repair, which had not finished its first iteration after three hours.
+Run M rebuilt everything from an empty ``build/`` with M7 over the bank
+channels, the tree stage's insertion-delay balance and the global-route
+stage's repair in the installed flow's order. Its global-route row is
+before repair; the row after it is the stage's setup repair on
+global-route parasitics, after which the stage stopped in hold repair
+(R15, section 3).
 Run D is a cut-down copy of the clock-tree stage (the tree without repair)
 followed by global routing; its timing is after the tree.
 

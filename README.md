@@ -4,7 +4,7 @@ Humpback-PLT is the point-cloud attribute encoder of a volumetric-streaming SoC.
 
 ![Routed design of run H, cells coloured by unit (blue query pipeline, green bank field, crossbar and arbiter, dark orange directory reader, walkers and sequencer, light orange close unit, purple output buffer, red fabric and configuration receiver; grey boxes are the SRAM macros, beige the notch and the corridor)](runs/r12_layout.png)
 
-The design is **not signed off**, and release 1.0 is not made. The latest run, L (R13), rebuilt everything from an empty `build/` at commit `ef9d6cc` with registered clock-gate enables and leaf-level gate copies. It places at -1.3 ps setup and cuts register clock pins over 60 ps of slew from 4,273 to 104, but the tree's groups spread from 351 to 557 ps, hold repair after the tree stops at -94.8 ps, global routing leaves 1,143 overflows at the east end of the bank field, and repair at global routing had not finished after three hours, so L has no routed database. The figures below are still those of run H, the latest run to reach sign-off. Run H rebuilt everything from an empty `build/` in a fresh checkout and went through `make signoff` (R12). Sign-off ended `SIGNOFF FAIL`: the function, gate-level, equivalence, crossing, structure, placement, grid, power and constraint checks pass, while setup, hold, slew, clock skew, IR drop and routing do not, and every miss is listed in `signoff/pending`. The cell count is 3.2 times the plan.
+The design is **not signed off**, and release 1.0 is not made. The latest run, M (R15), rebuilt everything from an empty `build/` with the M7 straps across the bank channels, an insertion-delay balance after the clock tree, and repair at global routing in the installed flow's order. It places at -1.4 ps setup; after the tree and its repair it stands at setup -18.9 ps (TNS -1,975 ps) and hold -23.9 ps, against -53.3 ps, -26,347 ps and -94.8 ps in run L, with the registers' clock groups within 450 to 540 ps. Global routing leaves 1,054 overflows, setup reads -264.4 ps on global-route parasitics and -109.7 ps after the stage's setup repair, and the stage's hold repair and legalization are being run again after a router crash (R15, section 3), so run M has no routed database yet. The figures below are still those of run H, the latest run to reach sign-off. Run H rebuilt everything from an empty `build/` in a fresh checkout and went through `make signoff` (R12). Sign-off ended `SIGNOFF FAIL`: the function, gate-level, equivalence, crossing, structure, placement, grid, power and constraint checks pass, while setup, hold, slew, clock skew, IR drop and routing do not, and every miss is listed in `signoff/pending`. The cell count is 3.2 times the plan.
 
 ## RTL freeze
 
@@ -57,18 +57,17 @@ Size, design, bench, structure, placement, coverage, equiv, crossings, mutants, 
 
 Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); the bit-exact reference model and its studies (`model/`, `runs/model/`); the RTL (`rtl/`), frozen; the testbench (`tb/`), with coverage and mutants passing; constraints for `func` and `shift` (`constraints/`); the seven-metal stack set-up (`flow/stack/make_stack.tcl`); the flow stages from synthesis to GDS and the hand-off views (`flow/`, `make handoff`); the floorplan, scan-shift and four-state checks; the crossing, structure, equivalence, placement, grid, macro, power and constraint checks of sign-off.
 
-Open (misses stand in `signoff/pending`):
-- Timing. The worst setup paths are clock-gating checks and the lifting unit's adders. The gates' enables cross several units while the gates sit about 265 ps ahead of their registers in the tree (R10). Copying each gate down to ten registers made it worse (R12, section 2), so registered enables, computed a cycle early, were made in the RTL at commit `9c57fdc` and remove the gating checks from the worst paths of run L (R13). Hold misses by 164 ps at the fast corner, and 1,471 pins are over the slew limit, because the final database has no repair after the tree.
-- Clock tree (run L, R13). The gate copies' groups arrive from 351 to 557 ps and the SRAM clock pins up to 622 ps, because long-wire buffers added after balancing lengthen some branches; hold repair then stops after 216 buffers at -94.8 ps. A trial with the builder's own wire buffering (`-distance_between_buffers 40`) was worse (slew up to 914 ps).
-- Congestion (run L, R13). 1,039 of the listed overflows lie over the easternmost bank columns, where every east-west bus has only M6. Attempts so far: a crossbar fence (global placement did not converge) and full M5 to M7 capacity over the field (1,212 to 1,143). A trial with the crossbar moved above the field's middle did not finish.
-- Repair at global routing. `repair_design` inside the incremental global route did not finish its first iteration in three hours on run L.
-- ECO. The ECO stage now routes only the nets it touched and retries once after DRT-1231 (commit `bf9b855`), but it has not yet run on a full routed database. On run H an earlier form of the stage routed every net again over the old wires, so run H's final database has no ECO (R12, section 5).
-- Clocks. The port registers spread 123 ps around the mean arrival (limit 50 ps), and 421 register clock pins are over 60 ps of slew at TT.
-- IR drop is 4.5% on each rail against 3% (run H), worst in a bank channel at the field's south edge, where the grid keeps M7 off the channels. No grid variant has been measured yet (R13, section 4.4).
-- Global routing overflows over the bank macros and at the inner corner, where the crossbar buses, the M6 straps and the macro rows meet, and detailed routing leaves 48 violations, which give the routing and LVS misses.
+Open (misses stand in `signoff/pending`, with run H's figures):
+- Timing at global routing (run M, R15). Setup is -18.9 ps after the tree on placement parasitics but -264.4 ps on global-route parasitics, and -109.7 ps after the stage's setup repair. Long nets that detour round the bank field on M2 to M4, while M5 to M7 carry 24%, 27% and 5% of their capacity, are the likely cause; it has not been traced path by path. On run H's final database setup misses by 109 ps at SS and hold by 164 ps at FF.
+- Hold repair at global routing. On global-route parasitics each hold buffer is routed at once through the congested field, which would take hours for 2,062 endpoints; on placement parasitics 140 endpoints fail. The stage now repairs hold on placement parasitics and leaves the rest to the ECO (R15, section 3).
+- Clock tree. The insertion-delay balance (`flow/balance_tree.tcl`) brings the register groups to 450 to 540 ps and the worst clock-pin slew to 80.8 ps at SS (run L: 351 to 557 ps, 150.9 ps), but `report_clock_skew` still gives 143 ps between registers behind differently loaded gate copies (R15, section 2). Run H's sign-off figures: port-register skew 123 ps (limit 50 ps), 421 register clock pins over 60 ps of slew at TT.
+- Congestion, three attempts made. Run M leaves 1,054 overflows after the tree, 779 of them over the bank macros, against 76 for the same placement before the tree, so the tree's own wires over the field, where M6 is the only horizontal layer, are the next cause to work on. The attempts: a crossbar fence (global placement did not converge, R13), full M5 and M6 capacity over the field (1,212 to 1,143, R13), and the crossbar moved into a box above the field's middle (48,420 overflows before the tree, R15, section 4). Detailed routing on run H left 48 violations, which give the routing and LVS misses.
+- ECO. The ECO stage routes only the nets it touched and retries once after DRT-1231 (commit `bf9b855`), but it has not yet run on a full routed database, so run H's final database has no ECO (R12, section 5).
+- IR drop is 4.5% on each rail against 3% (run H), worst in a bank channel at the field's south edge. Run M's grid puts M7 over the channels; its drop is not yet measured, since it needs the sign-off power on a final netlist.
+- No run with `--record` has been made, so `runs/signoff.csv` does not exist, and the hand-off views and integration tables are those of run H.
 - The cell count is 3.2 times the planned 50,000 in the final database (`signoff/pending`, row `cell_count`).
 - The stack script drops the Pad bump layer with V9, whose only cut it was, because the detailed router crashed on it (R09). This goes beyond "changes nothing else" in the requirement.
-- Mutant survivor 103 of signoff's own draw and survivors 14 and 10 of the other draws have no answer (R07), and no run with `--record` has been made.
+- Mutant survivor 10 of the other draws has no answer (R14).
 - The flow's comment on the chain order says global routing overflowed twice as much with whole branches as groups; the measured ratio is 2.9 (R12).
 
 ## Building and testing
@@ -79,6 +78,6 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It regenerates the test vectors and compares them with the committed ones, runs `signoff run signoff/humpback_plt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with the floorplan and flow checks (each also shown to fail on a damaged copy), and runs `signoff run --early` on the placed database. The sequential form took 40 minutes beside a flow run. The present form, with the function checks beside the flow, took 58 minutes in a fresh clone at low priority beside a sign-off run and an ECO trial, so its time alone is not measured. Either is over the aim of 20 minutes, most of it in synthesis and global placement.
+It regenerates the test vectors and compares them with the committed ones, runs `signoff run signoff/humpback_plt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with the floorplan and flow checks (each also shown to fail on a damaged copy), and runs `signoff run --early` on the placed database. The continuous-integration run of commit `56b3129` took 2,485 s (41 minutes) from a fresh checkout, over the aim of 20 minutes; synthesis (5 minutes) and global placement (27 minutes at eight threads) take most of it. It has not been timed on an otherwise idle machine.
 
 `make signoff` rebuilds every result (stack, synthesis, every stage, GDS), then runs the project's own checks (supply feed points, floorplan and layer rules on the final database, GDS layers, scan shift and four-state simulation on the final netlist), writes the hand-off views and runs `signoff run` on the whole configuration. `make handoff` gathers the GDS, LEF abstract, a Liberty timing model for each corner, netlist, SPEF, SDC of both modes and the stack script in `build/handoff`. Other targets: `make platform`, `make synth`, `make floorplan`, `make pdn`, `make scan`, `make global`, `make place`, `make cts`, `make grt`, `make route`, `make eco` (in the chain since commit `d79bd1f`), `make final`, `make gds`, `make check-floorplan`, `make check-layout`, `make check-scan`, `make check-xstate`, `make picture`, `make cases`. Results go to `build/`, which is never committed. The mutant proofs in `tests/proofs` run by hand (`sh tests/proofs/prove.sh`).
