@@ -220,19 +220,15 @@ report_figures "after repair_design"
 
 repair_timing -setup -setup_margin 0 -repair_tns 20 -skip_last_gasp
 
-# Hold repair runs on placement parasitics. On global-route parasitics each
-# hold buffer was routed at once through the congested field
-# (GlobalRouter::updateDirtyRoutes under RepairHold::makeHoldDelay), and
-# 2,062 failing endpoints would have taken hours. Hold paths are short, and
-# the incremental global route below routes the new buffers' nets together.
-# The new nets are then handed to the global router once, by an estimate
-# on global-route parasitics, before legalization: without it, legalization
-# inside the incremental route stopped with a segmentation fault in
-# GlobalRouter::addDirtyNet on a hold buffer's net that the router had
-# never seen (run M).
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
-estimate_parasitics -global_routing
+# Hold is not repaired in this stage; the ECO stage repairs it on extracted
+# parasitics. On global-route parasitics each hold buffer was routed at once
+# through the congested field (GlobalRouter::updateDirtyRoutes under
+# RepairHold::makeHoldDelay), and 2,062 failing endpoints would have taken
+# hours. On placement parasitics 140 endpoints failed, but legalization
+# after that repair stopped the process with a segmentation fault in
+# GlobalRouter::addDirtyNet, on a hold buffer's net that the router had not
+# been given, also when an estimate on global-route parasitics came between
+# the two (run M, R15).
 global_route -start_incremental
 detailed_placement -max_displacement {150 150}
 global_route -end_incremental -allow_congestion \

@@ -121,11 +121,14 @@ global route then stopped the process with a segmentation fault:
 
 The hold buffers' nets had been made while the parasitics came from
 placement, so the global router had never been given them. The third run,
-at commit ``6a93678``, hands them to the router once, by an estimate on
-global-route parasitics, before legalization. The gap between the two hold
-figures (2,062 endpoints at -66.8 ps on global-route parasitics, 140 at
--24.0 ps on placement parasitics) is the routed clock wires' share, and is
-left to the ECO stage, which repairs on extracted parasitics.
+at commit ``6a93678``, put an estimate on global-route parasitics between
+hold repair and legalization, to hand those nets to the router; it stopped
+with the same fault at the same place. The stage now leaves hold to the
+ECO stage, which repairs it on extracted parasitics, and legalizes after
+setup repair only, as after ``repair_design``, whose buffers the router
+had routed under the repair itself. The gap between the two hold figures
+(2,062 endpoints at -66.8 ps on global-route parasitics, 140 at -24.0 ps on
+placement parasitics) is the routed clock wires' share.
 
 The field's region setting now leaves M7 out. With M7 in it, a trial
 router reported more derated M7 capacity than M7 has (2,526,181 against
@@ -187,11 +190,11 @@ open with run M's figure.
 =====================================
 
 Run M had not reached detailed routing when this record was last written:
-the third run of its global-route stage was under way, and detailed
-routing (about 50 minutes), the ECO, the final stage and ``make signoff``
-(about two hours) were still ahead, so no sign-off figure of run M exists
-and the figures of record are still run H's (R12). The drop of the grid of
-section 1 is not yet measured.
+a fourth run of its global-route stage, without hold repair, had just
+started, with detailed routing (about 50 minutes) to follow, and the ECO,
+the final stage and ``make signoff`` (about two hours) still ahead. No
+sign-off figure of run M exists, so the figures of record are still run
+H's (R12), and the drop of the grid of section 1 is not yet measured.
 
 6. Open after run M
 ===================
@@ -211,6 +214,8 @@ section 1 is not yet measured.
 - The tree's register groups lie within 90 ps of each other, but
   ``report_clock_skew`` still gives 143 ps of setup skew between registers
   behind differently loaded gate copies.
-- Hold repair on global-route parasitics routes each buffer at once and is
-  too slow at this congestion; the stage repairs hold on placement
-  parasitics and leaves the rest to the ECO.
+- Hold repair at global routing is left out: on global-route parasitics it
+  routes each buffer at once and is too slow at this congestion, and on
+  placement parasitics the legalization after it crashes the router
+  (``GlobalRouter::addDirtyNet``). The ECO stage, not yet run on a full
+  routed database, is the only hold repair after the tree stage.

@@ -4,7 +4,7 @@ Humpback-PLT is the point-cloud attribute encoder of a volumetric-streaming SoC.
 
 ![Routed design of run H, cells coloured by unit (blue query pipeline, green bank field, crossbar and arbiter, dark orange directory reader, walkers and sequencer, light orange close unit, purple output buffer, red fabric and configuration receiver; grey boxes are the SRAM macros, beige the notch and the corridor)](runs/r12_layout.png)
 
-The design is **not signed off**, and release 1.0 is not made. The latest run, M (R15), rebuilt everything from an empty `build/` with the M7 straps across the bank channels, an insertion-delay balance after the clock tree, and repair at global routing in the installed flow's order. It places at -1.4 ps setup; after the tree and its repair it stands at setup -18.9 ps (TNS -1,975 ps) and hold -23.9 ps, against -53.3 ps, -26,347 ps and -94.8 ps in run L, with the registers' clock groups within 450 to 540 ps. Global routing leaves 1,054 overflows, setup reads -264.4 ps on global-route parasitics and -109.7 ps after the stage's setup repair, and the stage's hold repair and legalization are being run again after a router crash (R15, section 3), so run M has no routed database yet. The figures below are still those of run H, the latest run to reach sign-off. Run H rebuilt everything from an empty `build/` in a fresh checkout and went through `make signoff` (R12). Sign-off ended `SIGNOFF FAIL`: the function, gate-level, equivalence, crossing, structure, placement, grid, power and constraint checks pass, while setup, hold, slew, clock skew, IR drop and routing do not, and every miss is listed in `signoff/pending`. The cell count is 3.2 times the plan.
+The design is **not signed off**, and release 1.0 is not made. The latest run, M (R15), rebuilt everything from an empty `build/` with the M7 straps across the bank channels, an insertion-delay balance after the clock tree, and repair at global routing in the installed flow's order. It places at -1.4 ps setup; after the tree and its repair it stands at setup -18.9 ps (TNS -1,975 ps) and hold -23.9 ps, against -53.3 ps, -26,347 ps and -94.8 ps in run L, with the registers' clock groups within 450 to 540 ps. Global routing leaves 1,054 overflows, setup reads -264.4 ps on global-route parasitics and -109.7 ps after the stage's setup repair, and the stage's legalization after hold repair crashed the router twice (R15, section 3). The stage now leaves hold to the ECO and was started again, so run M has no routed database yet. The figures below are still those of run H, the latest run to reach sign-off. Run H rebuilt everything from an empty `build/` in a fresh checkout and went through `make signoff` (R12). Sign-off ended `SIGNOFF FAIL`: the function, gate-level, equivalence, crossing, structure, placement, grid, power and constraint checks pass, while setup, hold, slew, clock skew, IR drop and routing do not, and every miss is listed in `signoff/pending`. The cell count is 3.2 times the plan.
 
 ## RTL freeze
 
@@ -59,7 +59,7 @@ Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), des
 
 Open (misses stand in `signoff/pending`, with run H's figures):
 - Timing at global routing (run M, R15). Setup is -18.9 ps after the tree on placement parasitics but -264.4 ps on global-route parasitics, and -109.7 ps after the stage's setup repair. Long nets that detour round the bank field on M2 to M4, while M5 to M7 carry 24%, 27% and 5% of their capacity, are the likely cause; it has not been traced path by path. On run H's final database setup misses by 109 ps at SS and hold by 164 ps at FF.
-- Hold repair at global routing. On global-route parasitics each hold buffer is routed at once through the congested field, which would take hours for 2,062 endpoints; on placement parasitics 140 endpoints fail. The stage now repairs hold on placement parasitics and leaves the rest to the ECO (R15, section 3).
+- Hold repair at global routing. On global-route parasitics each hold buffer is routed at once through the congested field, which would take hours for 2,062 endpoints; on placement parasitics 140 endpoints fail, but legalization after that repair crashes the router in `GlobalRouter::addDirtyNet`. The stage now leaves hold to the ECO stage, which repairs on extracted parasitics (R15, section 3).
 - Clock tree. The insertion-delay balance (`flow/balance_tree.tcl`) brings the register groups to 450 to 540 ps and the worst clock-pin slew to 80.8 ps at SS (run L: 351 to 557 ps, 150.9 ps), but `report_clock_skew` still gives 143 ps between registers behind differently loaded gate copies (R15, section 2). Run H's sign-off figures: port-register skew 123 ps (limit 50 ps), 421 register clock pins over 60 ps of slew at TT.
 - Congestion, three attempts made. Run M leaves 1,054 overflows after the tree, 779 of them over the bank macros, against 76 for the same placement before the tree, so the tree's own wires over the field, where M6 is the only horizontal layer, are the next cause to work on. The attempts: a crossbar fence (global placement did not converge, R13), full M5 and M6 capacity over the field (1,212 to 1,143, R13), and the crossbar moved into a box above the field's middle (48,420 overflows before the tree, R15, section 4). Detailed routing on run H left 48 violations, which give the routing and LVS misses.
 - ECO. The ECO stage routes only the nets it touched and retries once after DRT-1231 (commit `bf9b855`), but it has not yet run on a full routed database, so run H's final database has no ECO (R12, section 5).
