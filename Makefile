@@ -38,7 +38,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 RUN_STAGE = cd $(PROJECT_ROOT) && $(STAGE_ENV) $(OPENROAD_RUN)
 
 .PHONY: all platform synth floorplan pdn scan global place picture check-floorplan ci-flow \
-	cts grt route eco final gds handoff check-layout power-sources check-power-sources check-scan-final check-xstate-final signoff-run signoff check-scan check-xstate cases ci ci-vectors ci-function ci-early clean FORCE
+	cts grt route final gds handoff check-layout power-sources check-power-sources check-scan-final check-xstate-final signoff-run signoff check-scan check-xstate cases ci ci-vectors ci-function ci-early clean FORCE
 all: gds
 
 # ----------------------------------------------------------------------------
@@ -62,13 +62,10 @@ $(eval $(call content_stamp,global,flow/load.tcl flow/global_place.tcl $(FLOW_BU
 $(eval $(call content_stamp,place,flow/load.tcl flow/place.tcl $(FLOW_BUILD)/4_1_global.odb))
 $(eval $(call content_stamp,cts,flow/load.tcl flow/clock_groups.tcl flow/split_gates.tcl flow/balance_tree.tcl flow/cts.tcl $(FLOW_BUILD)/4_place.odb $(SDC_FILES)))
 $(eval $(call content_stamp,grt,flow/load.tcl flow/leaf_buffers.tcl flow/global_route.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILES)))
-$(eval $(call content_stamp,route,flow/load.tcl flow/detail_route.tcl $(FLOW_BUILD)/5_1_grt.odb))
-$(eval $(call content_stamp,eco,flow/load.tcl flow/eco.tcl $(FLOW_BUILD)/5_route.odb $(SDC_FILES)))
-# The final database is built from the ECO's output. FINAL_FROM=route builds
-# it from the routed database instead, for a run whose ECO failed; the run's
-# record says so (R16).
-FINAL_FROM ?= eco
-FINAL_INPUT := $(FLOW_BUILD)/$(if $(filter route,$(FINAL_FROM)),5_route.odb,5_3_eco.odb)
+# The routing stage holds the ECO, which runs in the router's own process
+# (flow/eco.tcl), and it reads the SDC for the repair.
+$(eval $(call content_stamp,route,flow/load.tcl flow/detail_route.tcl flow/eco.tcl $(FLOW_BUILD)/5_1_grt.odb $(SDC_FILES)))
+FINAL_INPUT := $(FLOW_BUILD)/5_route.odb
 $(eval $(call content_stamp,final,flow/load.tcl flow/final.tcl $(FINAL_INPUT) $(SDC_FILES)))
 
 # ----------------------------------------------------------------------------
@@ -121,7 +118,6 @@ $(FLOW_BUILD)/4_place.odb: $(STAMPS)/place.sha
 cts:   $(FLOW_BUILD)/5_cts.odb
 grt:   $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
-eco:   $(FLOW_BUILD)/5_3_eco.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds:   $(FLOW_BUILD)/6_final.gds
 
@@ -131,22 +127,12 @@ $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts.sha
 $(FLOW_BUILD)/5_1_grt.odb: $(STAMPS)/grt.sha
 	$(RUN_STAGE) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/5_1_grt.log
 
-# Detailed routing has the machine to itself, so it takes more threads.
+# Detailed routing has the machine to itself, so it takes more threads. The
+# stage routes, repairs on the extracted wires and routes the changes in one
+# process (flow/detail_route.tcl, flow/eco.tcl).
 $(FLOW_BUILD)/5_route.odb: $(STAMPS)/route.sha
 	cd $(PROJECT_ROOT) && FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ROUTE_THREADS) \
 		$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/5_route.log
-
-# The ECO mends the last violations on the routed database and routes only
-# the nets it touched. When detailed routing stops on a pin without access
-# point (DRT-1231), the stage lists that pin's net and fails; the second
-# attempt routes the listed nets again with the touched ones.
-ECO_RUN = cd $(PROJECT_ROOT) && FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ROUTE_THREADS) \
-	$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl
-$(FLOW_BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha
-	rm -f $(FLOW_BUILD)/5_3_eco_reroute.txt $(FLOW_BUILD)/5_3_eco.odb
-	$(ECO_RUN) 2>&1 | tee $(FLOW_BUILD)/5_3_eco.log || \
-		{ test -s $(FLOW_BUILD)/5_3_eco_reroute.txt && \
-		  $(ECO_RUN) 2>&1 | tee $(FLOW_BUILD)/5_3_eco_retry.log; }
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sha
 	cd $(PROJECT_ROOT) && FINAL_INPUT=$(FINAL_INPUT) $(STAGE_ENV) $(OPENROAD_RUN) flow/final.tcl \

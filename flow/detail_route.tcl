@@ -1,6 +1,6 @@
 # ============================================================================
 # detail_route.tcl
-# Detailed routing, antenna check and filler
+# Detailed routing, the ECO on the routed wires, antenna check and filler
 # ============================================================================
 
 set stage_input $::env(FLOW_BUILD)/5_1_grt.odb
@@ -17,23 +17,48 @@ set block [ord::get_db_block]
 # had 30 violations after 15 passes, 39 after 20 and 13 after 40.
 set_propagated_clock [all_clocks]
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-    -output_drc           $::env(FLOW_BUILD)/5_2_route_drc.rpt \
-    -output_maze          $::env(FLOW_BUILD)/5_2_route_maze.log \
+set route_options [list \
     -drc_report_iter_step 5 \
     -droute_end_iter      20 \
     -or_seed              1 \
-    -verbose              1
+    -verbose              1]
+detailed_route \
+    -output_drc  $::env(FLOW_BUILD)/5_2_route_drc.rpt \
+    -output_maze $::env(FLOW_BUILD)/5_2_route_maze.log \
+    {*}$route_options
 
 # The routed database is saved before anything else can stop the stage.
 write_db $::env(FLOW_BUILD)/5_2_route.odb
+
+proc count_drc {report} {
+    set count 0
+    if {[file exists $report]} {
+        set channel [open $report r]
+        while {[gets $channel line] >= 0} {
+            if {[string match "violation type:*" $line]} {
+                incr count
+            }
+        }
+        close $channel
+    }
+    return $count
+}
+set route_drc [count_drc $::env(FLOW_BUILD)/5_2_route_drc.rpt]
+
+# ----------------------------------------------------------------------------
+# ECO on the routed wires
+# ----------------------------------------------------------------------------
+# The ECO runs in this process, after the first detailed route, so that the
+# router keeps its own view of the routed design and its second run takes
+# only the changes that repair makes (flow/eco.tcl).
+source flow/eco.tcl
 
 # ----------------------------------------------------------------------------
 # Antennas
 # ----------------------------------------------------------------------------
 # The kit has no diode cell, so a violation can only be mended by a layer
 # jump, which needs another routing pass.
-set antenna_report $::env(FLOW_BUILD)/5_2_route_antenna.rpt
+set antenna_report $::env(FLOW_BUILD)/5_route_antenna.rpt
 set antenna_nets [check_antennas -report_file $antenna_report]
 puts "antenna violations: $antenna_nets"
 
@@ -49,18 +74,10 @@ check_placement -verbose
 
 write_db $::env(FLOW_BUILD)/5_route.odb
 
-set drc_count 0
-if {[file exists $::env(FLOW_BUILD)/5_2_route_drc.rpt]} {
-    set channel [open $::env(FLOW_BUILD)/5_2_route_drc.rpt r]
-    while {[gets $channel line] >= 0} {
-        if {[string match "violation type:*" $line]} {
-            incr drc_count
-        }
-    }
-    close $channel
-}
+set drc_count [count_drc $::env(FLOW_BUILD)/5_3_eco_drc.rpt]
 set stats [open $::env(FLOW_BUILD)/5_route.txt w]
+puts $stats [format "drc_violations_before_eco %d" $route_drc]
 puts $stats [format "drc_violations   %d" $drc_count]
 puts $stats [format "antenna_nets     %s" $antenna_nets]
 close $stats
-puts "route: $drc_count DRC violations, $antenna_nets antenna nets"
+puts "route: $route_drc DRC violations before the ECO, $drc_count after it, $antenna_nets antenna nets"

@@ -3,8 +3,7 @@
 # Final database, netlist and figures
 # ============================================================================
 
-# The ECO's output, or the routed database when the build is run with
-# FINAL_FROM=route (Makefile)
+# The routed database after the ECO (flow/detail_route.tcl)
 set stage_input $::env(FINAL_INPUT)
 source flow/load.tcl
 
