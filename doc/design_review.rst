@@ -376,3 +376,76 @@ given in the following table.
        promise and state the outcome.
      - Bench run fab_reset.
 
+
+6. Review of the crossbar fence revision
+========================================
+
+After run M, a revision of the floorplan placed the crossbar and the bank
+arbiter in an exclusive fence on the middle of the bank field's north side,
+91.0 x 12.2 um at x = 46.1 um and y = 86.9 um, so that the bank buses would
+leave the field northwards on M5 and M7 instead of running east on M6. The
+revision was reviewed against the requirements and the run records before
+any run was built on it. Its faults are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - Run J (R13, section 3) built the same fence with the same global
+       placement settings. The placer counted 26,174.6 um2 of fixed area
+       against the region, reported a utilization of -2.464% and did not
+       converge, and legalization moved cells 1.22 million um in all. The
+       revision only made the region smaller.
+     - Serious
+     - The revision was withdrawn. A trial of it reached global placement
+       and printed the same fault for the region (``GPL-0019 Utilization:
+       -2.452 %``), and it was stopped there.
+     - Trial R, global placement log (R17).
+   * - F2
+     - R15, section 4 packed the same cells into a 60 x 18 um box above the
+       field's middle. Global routing before the tree rose from 76 to
+       48,420 overflows. In the fence band the read data of the 128 bit
+       slices need about 35,000 um of horizontal wire against about 43,000
+       um of track, so the fence must be sized for its wires as well as its
+       cells.
+     - Serious
+     - The revision was withdrawn (F1). A fence returns only if the placer
+       can build it and a global route of its placement before the tree
+       shows the gain.
+     - R15, section 4.
+   * - F3
+     - The close unit's four-cycle loop runs through the crossbar's
+       unregistered close-read gates. With the gates in the fence the loop's
+       wire grows by about 240 um, and its placement slack of +106.4 ps falls
+       to between +3 and -57 ps by estimate.
+     - Moderate
+     - A fence for the crossbar needs the close unit beside it.
+     - Place stage's close-unit loop report.
+   * - F4
+     - ``flow/scan.tcl`` replaces each flop by a new instance and does not
+       put it back in its group, so the crossbar's 238 output registers
+       leave any fence built at the floorplan.
+     - Moderate
+     - A fence must be built after scan insertion, or scan insertion must
+       keep group membership.
+     - Not covered, since no fence is in the flow.
+   * - F5
+     - The floorplan check does not check a fence's contents.
+     - Minor
+     - A fence needs a verdict in the floorplan check, shown to fail on a
+       moved cell.
+     - Not covered, since no fence is in the flow.
+   * - F6
+     - The Specification, section 9.1, says the outline is frozen, but its
+       table and section 10.2 give run C's box and L (69,687 um2), not the
+       frozen 63,433.5 um2.
+     - Minor
+     - The table is introduced as run C's and stays. Section 10.2 still
+       takes run C's L and is open.
+     - Floorplan log.
