@@ -221,7 +221,14 @@ ID                  0x504C5401 ("PLT" and version 1).
 
 Changes of STATUS[1], STATUS[2], SLICES and ERRORS reach the registers
 within 16 ``fab_clk`` cycles of the core event, while the fabric is out of
-reset.
+reset. When a slice's first point is accepted after at least 32 ``fab_clk``
+cycles in which no point was accepted, no beat was taken and neither domain
+was in reset, no status transfer is in flight, and STATUS[2] is set within
+5 ``fab_clk`` cycles of the acceptance. That bound is one ``fab_clk`` cycle
+(two ``core_clk`` cycles) for the core to toggle its status request, up to
+one cycle for the toggle to meet a ``fab_clk`` edge, one more if the first
+synchronizer stage resolves late, and two for the second stage and the
+capture register.
 
 5.3 When a write takes effect
 -----------------------------
