@@ -88,7 +88,8 @@
       "+test=step_write",
       "+test=errors",
       "+test=carry",
-      "+test=ties"
+      "+test=ties",
+      "+test=status_rise"
     ]
   },
   "spec": "doc/spec.rst",

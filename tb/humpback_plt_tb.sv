@@ -23,6 +23,8 @@ module humpback_plt_tb;
   localparam int POLL_LIMIT     = 200;
   localparam int WORKLOAD_LIMIT = 4000;
   localparam int STATUS_DELAY   = 16;
+  localparam int STATUS_GAP     = 32;
+  localparam int RISE_DELAY     = 5;
   localparam int ACCEPT_LIMIT   = 64;
   localparam int RELEASE_EDGES  = 2;
   localparam int TAIL_EDGES     = 8;
@@ -197,6 +199,7 @@ module humpback_plt_tb;
   logic [15:0] slice_qscale      [SLICE_DEPTH];
   bit          config_ready      [SLICE_DEPTH];
   longint      slice_start_cycle [SLICE_DEPTH];
+  realtime     slice_start_time  [SLICE_DEPTH];
   longint      slice_end_cycle   [SLICE_DEPTH];
 
   // Expected slices in the order their beats leave the block
@@ -398,6 +401,7 @@ module humpback_plt_tb;
   logic [31:0] ahb_queue_wdata [16];
   logic [31:0] ahb_queue_rdata [16];
   logic [2:0]  ahb_queue_size  [16];
+  realtime     ahb_queue_time  [16];
 
   task automatic ahb_idle();
     ahb_hsel   = 1'b0;
@@ -450,6 +454,7 @@ module humpback_plt_tb;
           data_index = -1;
         end
         if (issued < count) begin
+          ahb_queue_time[issued] = $realtime;
           data_index = issued;
           issued++;
         end
@@ -692,6 +697,7 @@ module humpback_plt_tb;
           report_error($sformatf("point %0d accepted while core_rst_n is 0", pt_index));
         if (load_count == 0) begin
           slice_start_cycle[slice] = core_cycle;
+          slice_start_time[slice] = $realtime;
           slices_started = slice + 1;
         end
         load_count++;
@@ -1385,6 +1391,74 @@ module humpback_plt_tb;
     wait_configuration_delivered();
   endtask
 
+  // --------------------------------------------------------------------------
+  // STATUS[2] after a quiet period
+  // --------------------------------------------------------------------------
+
+  // Each slice of case short is offered alone, STATUS_GAP fabric cycles after
+  // the last beat, while STATUS is read in every fabric cycle. A read returns
+  // the register as it stands after its address phase. The offer moves by one
+  // core cycle from slice to slice, so the acceptance meets every phase of
+  // the two clocks.
+  task automatic test_status_rise();
+    int      rise_slot;
+    realtime latency;
+    realtime longest = 0.0;
+
+    load_case("short");
+    if (finished)
+      return;
+    if (out_total != slice_total)
+      finish_bench("case short must give every slice beats");
+
+    for (int s = 0; s < slice_total && !finished; s++) begin
+      if (s == 0 || slice_levels[s] != slice_levels[s - 1] || slice_qscale[s] != slice_qscale[s - 1])
+        configure(slice_levels[s], slice_qscale[s]);
+      wait_out_beats(s, 0);
+      repeat (STATUS_GAP) @(posedge fab_clk);
+      #(fab_skew);
+
+      // Reads from before the offer to well past the bound
+      ahb_acquire();
+      for (int slot = 0; slot < 16; slot++)
+        queue_read(slot, ADDR_STATUS);
+      fork
+        ahb_run(16);
+        begin
+          repeat (2) @(posedge fab_clk);
+          repeat (s % 8) @(posedge core_clk);
+          #(core_skew);
+          drive_slice(s, slice_point_count[s]);
+        end
+      join
+      ahb_release();
+
+      rise_slot = 0;
+      while (rise_slot < 16 && ahb_queue_rdata[rise_slot][2] !== 1'b1)
+        rise_slot++;
+      if (ahb_queue_time[0] > slice_start_time[s]) begin
+        report_error($sformatf("slice %0d: first point accepted before the first STATUS read", s));
+      end else if (rise_slot == 16) begin
+        report_error($sformatf("slice %0d: STATUS[2] still 0 in 16 reads around its first point", s));
+      end else if (ahb_queue_time[rise_slot] < slice_start_time[s]) begin
+        report_error($sformatf("slice %0d: STATUS[2] read 1 before its first point was accepted", s));
+      end else begin
+        latency = ahb_queue_time[rise_slot] - slice_start_time[s];
+        if (latency > longest)
+          longest = latency;
+        $display("slice %0d: STATUS[2] set %0.2f ns after the first point", s, latency);
+        if (latency > RISE_DELAY * fab_period)
+          report_error($sformatf("slice %0d: STATUS[2] set %0.2f ns after the first point, later than the %0d fab_clk cycles allowed after %0d quiet cycles",
+                                 s, latency, RISE_DELAY, STATUS_GAP));
+      end
+    end
+
+    wait_case_done();
+    $display("status rise: longest %0.2f ns in %0d slices, bound %0.2f ns", longest, slice_total,
+             RISE_DELAY * fab_period);
+    check_idle_status();
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1414,6 +1488,7 @@ module humpback_plt_tb;
       "errors":       test_errors();
       "carry":        test_carry();
       "ties":         test_plain("ties");
+      "status_rise":  test_status_rise();
       default:        finish_bench({"unknown test ", test_name});
     endcase
 
