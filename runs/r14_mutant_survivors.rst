@@ -4,10 +4,12 @@ R14 Proofs of the remaining mutant survivors
 
 Record R07 left three survivors open: 103 of the sign-off draw, 14 of the
 second draw and 10 of the third. Two of them are now proved equivalent by
-machine, and the third is neither caught nor equivalent. The proofs and
-the bench were run at commit ``e7aa823``, whose RTL is that of commit
-``9c57fdc``, in which every clock gate takes its enable from a flip-flop.
-The design was not changed for any survivor, and no bench run was added.
+machine. The third is not equivalent, and it is caught by a bench run that
+tests a shorter status bound added to the specification later (section 5).
+The proofs and the bench were run at commit ``e7aa823``, whose RTL is that
+of commit ``9c57fdc``, in which every clock gate takes its enable from a
+flip-flop. Section 5 was run at commit ``6dbc7c2`` on the same RTL. The
+design was not changed for any survivor.
 
 1. Survivors and answers
 ========================
@@ -24,8 +26,9 @@ Draw    Mutant                                 Answer
 2, 14   ``plt_weight_unit.sv``,                Equivalent. Proved by ``weight_unit_products``,
         ``exponent[j] >= 6'd17`` inverted for  ``weight_unit_overflow`` (18 runs) and
         product 2 in ``next_overflowing``      ``weight_unit_shares``, 14 min together.
-3, 10   ``plt_config_rx.sv``, status resent    Not caught and not equivalent (section 4).
-        whenever the handshake is idle
+3, 10   ``plt_config_rx.sv``, status resent    Not equivalent (section 4). Caught by bench run
+        whenever the handshake is idle         ``status_rise`` in a copy with the mutant applied
+                                               by hand (section 5).
 ======  =====================================  ======================================================
 
 The open survivors before and after this work are compared in the
@@ -36,7 +39,7 @@ Draw                Unanswered, R07     Unanswered, now
 ==================  ==================  ==================
 1 (sign-off)        103                 none
 2                   14                  none
-3                   10                  10
+3                   10                  none
 ==================  ==================  ==================
 
 The proofs of the earlier survivors 107 and 1 (``query_issue_opener`` and
@@ -150,12 +153,85 @@ R07 measured the new count by the fourth read on the original and by the
 seventh on the mutant, both within the 16 ``fab_clk`` cycles that
 section 5.2 of the Humpback-PLT Port and Register Interface allows. The
 original takes as long when a second change meets a transfer in flight,
-so no test written from the specification can tell the two apart, and the
-mutant is not equivalent either. It stays a survivor. A test becomes
-possible only if the specification states a shorter bound for a change
-that follows a quiet period.
+so that bound alone cannot tell the two apart, and the mutant is not
+equivalent either. A shorter bound for a change that follows a quiet
+period does separate them (section 5).
 
-5. Commands and what was not run
+5. Survivor 10 and the quiet-period bound
+=========================================
+
+Section 5.2 of the Humpback-PLT Port and Register Interface now states that
+when a slice's first point is accepted after at least 32 ``fab_clk`` cycles
+with no accepted point, no taken beat and no reset, STATUS[2] is set within
+5 ``fab_clk`` cycles of the acceptance. The bound follows from the crossing.
+The core toggles its request within two ``core_clk`` cycles (one
+``fab_clk`` cycle), the toggle meets a ``fab_clk`` edge within one more
+cycle, a first synchronizer stage that resolves late adds one, and the
+second stage and the capture register take two. Simulation has no
+metastability, so the original stays within four cycles (7.87 ns).
+
+The bound is stated for STATUS[2] alone. SLICES and ERRORS are specified to
+follow a slice-end marker written to the output buffer, but the core sends
+them when the marker is taken from the coefficient stream, which is some
+cycles later and without limit under back-pressure, so a 5-cycle bound
+from the write would not hold for them.
+
+Bench run ``status_rise`` sends the 19 slices of case ``short`` one at a
+time. Each first point is offered 32 ``fab_clk`` cycles after the last beat
+of the slice before, one ``core_clk`` cycle later in each slice than in the
+one before, while STATUS is read in every ``fab_clk`` cycle. A read returns
+the register as it stands after its address phase, so the time from the
+acceptance to the first read with STATUS[2] at 1 is the latency, and the
+run fails above 10 ns. The run takes 0.22 s of the 7.0 s of simulation of
+all twelve runs.
+
+The mutant was applied by hand to a copy of the repository at ``6dbc7c2``
+in ``/var/cache/humpback/mutant10/repo``, with the output of
+``status_resend`` inverted for all its readers. It sends again as soon as
+each acknowledge returns, so a first point waits for a transfer in flight
+at some phases and not at others. The bench failed in six of the 19 slices,
+and every other run passed. signoff printed the following, and the run's
+log ended with the last two lines.
+
+.. code-block:: text
+
+   signoff run signoff/humpback_plt.toml --only bench -j 2 --out /var/cache/humpback/mutant10/signoff
+   FAIL  bench        15 of 16 items passed, 64 s
+           fail run/test=status_rise: BENCH FAIL: 6 check(s) failed, first reported above, after: ERROR core cycle 756 fab cycle 378: slice 2: STATUS[2] set 11.87 ns after the first point, later than the 5 fab_clk cycles allowed after 32 quiet cycles
+   status rise: longest 12.87 ns in 19 slices, bound 10.00 ns
+   BENCH FAIL: 6 check(s) failed, first reported above
+
+The unchanged RTL passed every run from the worktree at ``6dbc7c2``. The
+last two lines are again from the log of ``status_rise``.
+
+.. code-block:: text
+
+   signoff run signoff/humpback_plt.toml --only bench -j 2 --out /var/cache/humpback/wt_m_bench
+   PASS  bench        16 of 16 items passed, 65 s
+   figures: bench_cycles_per_kpoint=3511
+   status rise: longest 7.87 ns in 19 slices, bound 10.00 ns
+   BENCH PASS
+
+The latencies of the 19 slices are compared in the following table.
+
+============  ========  ========
+Latency, ns   Original  Mutant
+============  ========  ========
+6.87          12        6
+7.87          7         2
+8.87          0         4
+9.87          0         1
+10.87         0         1
+11.87         0         4
+12.87         0         1
+============  ========  ========
+
+A second hand-made variant, which launches whenever the handshake is idle
+without reading ``status_resend`` at all, failed the run in five slices in
+a direct Verilator build of the bench. signoff's mutant check was not run
+again, so it still counts survivor 10 until it is.
+
+6. Commands and what was not run
 ================================
 
 The proofs were run from the project's root as follows.
