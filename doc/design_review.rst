@@ -282,6 +282,20 @@ table.
      - Sign-off gate-level runs from three random starts and from all ones,
        on the synthesized and the final netlist.
 
+   * - L6
+     - A reader of SLICES right after the slice-end marker entered the output
+       buffer. The Port and Register Interface said SLICES, ERRORS and the
+       end of STATUS[2] follow the marker's write into the output buffer,
+       while the design counts the marker when it is taken at the
+       coefficient port and holds STATUS[2] until the buffer is empty. Under
+       back-pressure the two differ by the buffer's drain time.
+     - Minor
+     - No design change. The Port and Register Interface, section 5.2, now
+       describes the design's behaviour. The mismatch was found while the
+       test for mutant survivor 10 was written (R14).
+     - No bench check times these fields against the marker. Run
+       status_rise times only the rise of STATUS[2].
+
 5. Review of the revised specification
 ======================================
 

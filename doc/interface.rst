@@ -208,12 +208,12 @@ STATUS[0]           Set by a write to CONTROL or QSCALE and by each other
                     configuration transfer. Cleared when the core has
                     acknowledged the last one.
 STATUS[1]           1 while the fabric sees the core in reset.
-STATUS[2]           1 from the acceptance of a slice's first point until its
-                    slice-end marker is in the output buffer.
-SLICES              Count of slice-end markers written since the last core
-                    reset, wrapping at 65,536.
+STATUS[2]           1 from the acceptance of a slice's first point until the
+                    slice has ended and the output buffer is empty.
+SLICES              Count of slice-end markers taken at the coefficient port
+                    since the last core reset, wrapping at 65,536.
 ERRORS[3:0]         Set when a slice-end marker with the matching flag (bits
-                    32 to 35) is written to the output buffer. Cleared by
+                    32 to 35) is taken at the coefficient port. Cleared by
                     writing 1.
                     A set and a clear in the same cycle leave the bit set.
 ID                  0x504C5401 ("PLT" and version 1).
