@@ -170,11 +170,11 @@ cycle, a first synchronizer stage that resolves late adds one, and the
 second stage and the capture register take two. Simulation has no
 metastability, so the original stays within four cycles (7.87 ns).
 
-The bound is stated for STATUS[2] alone. SLICES and ERRORS are specified to
-follow a slice-end marker written to the output buffer, but the core sends
-them when the marker is taken from the coefficient stream, which is some
-cycles later and without limit under back-pressure, so a 5-cycle bound
-from the write would not hold for them.
+The bound is stated for STATUS[2] alone. SLICES and ERRORS follow the
+slice-end marker when it is taken at the coefficient port, which comes
+without limit under back-pressure. The interface said until now that they
+follow the marker's write into the output buffer, and it was corrected to
+the design's behaviour (Humpback-PLT Design Review, case L6).
 
 Bench run ``status_rise`` sends the 19 slices of case ``short`` one at a
 time. Each first point is offered 32 ``fab_clk`` cycles after the last beat
