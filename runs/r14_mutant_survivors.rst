@@ -228,8 +228,19 @@ Latency, ns   Original  Mutant
 
 A second hand-made variant, which launches whenever the handshake is idle
 without reading ``status_resend`` at all, failed the run in five slices in
-a direct Verilator build of the bench. signoff's mutant check was not run
-again, so it still counts survivor 10 until it is.
+a direct Verilator build of the bench.
+
+signoff's mutant check was then run on the third draw at commit
+``a5a2c48``. It caught every mutant of the draw, and its table gives
+number 10 as caught by the new run.
+
+.. code-block:: text
+
+   signoff run signoff/humpback_plt.toml --only mutants --seed 3 -j 2 --out /var/cache/humpback/mutants_seed3
+   PASS  mutants      2 of 2 items passed, 712 s
+   all: 100 % (at least 85), 30 of 30 caught (1 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   10,all,caught,test=status_rise,rtl/plt_config_rx.sv:124: u_config_rx.status_resend inverted
 
 6. Commands and what was not run
 ================================

@@ -68,7 +68,6 @@ Open (misses stand in `signoff/pending`, with run M's figures):
 - The outline goal: run M's die is 84,783 um2 against 84,578 um2, because the floorplan sizes the box from the netlist after the enable change at exactly 50%. A floorplan that held the goal's box (run P, 50.07% utilization) made the CI's floorplan check fail (scan chain 4 then ends on a synchronizer's first stage) and was withdrawn; the scan stitch has to keep synchronizer stages off the chain ends first (R16, section 5).
 - Release 1.0 and its record are not made; `runs/signoff.csv` holds run M's figures for the record check, and the hand-off views and integration tables are run M's.
 - The stack script drops the Pad bump layer with V9, whose only cut it was, because the detailed router crashed on it (R09). This goes beyond "changes nothing else" in the requirement.
-- Mutant survivor 10 of the third draw fails bench run `status_rise` in a copy with the mutant made by hand (R14, section 5), but signoff's mutant check has not been run again on it.
 - The flow's comment on the chain order says global routing overflowed twice as much with whole branches as groups; the measured ratio is 2.9 (R12).
 
 ## Building and testing
