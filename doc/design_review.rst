@@ -463,3 +463,71 @@ any run was built on it. Its faults are given in the following table.
      - The table is introduced as run C's and stays. Section 10.2 still
        takes run C's L and is open.
      - Floorplan log.
+
+7. Reviews of the bank channel revisions
+========================================
+
+Two more revisions of the bank field were reviewed after run Q, each by a
+reviewer who had not seen the other, against the requirements, the run
+records and run M's congestion report. Neither has been run yet. Their
+faults are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 32 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - A 10.8 um horizontal channel between the A and B rows. Every net
+       between the west arm or the field and the east half of the south arm
+       crosses the south arm under the notch's west edge, and the channel
+       lifts the A row by 10.8 um, so the strip above the field loses what
+       the field gains. At that edge the horizontal capacity stays at about
+       2,415 router tracks, within 15, while run M had 405 overflows over
+       the field and 72 in the strip there.
+     - Serious
+     - The revision was withdrawn before any run.
+     - None, since it was not run.
+   * - C2
+     - The same revision claimed about 540 tracks for the channel. The
+       router's derating gives about 425.
+     - Minor
+     - Withdrawn with C1.
+     - None.
+   * - C3
+     - Channels of 9 um instead of 12 um, so that the field ends 7.5 um
+       west of the notch's west edge, and a 0.48 um gap between the rows.
+       The field's own buses still cross the last bank column eastwards,
+       now at x = 153.8 to 170.5 um, on M6 alone. In run M 409 of the 473
+       nets over the column west of the edge were bank-field nets, so about
+       550 overflows over the macros would remain by estimate, against run
+       M's 779.
+     - Serious
+     - The read-data registers must sit north of the field, so that the
+       read buses leave through the channel mouths vertically, or the last
+       column must face a fifth channel east of the field. Either needs a
+       review of its own.
+     - A global-route trial with overflow summed over the last column.
+   * - C4
+     - The specification said that buses cross the macro columns on M5 and
+       M7. Those layers are vertical and carry buses north, never east.
+     - Minor
+     - The Specification, section 9.2, must say that eastward crossings
+       have M6 alone.
+     - None.
+   * - C5
+     - The floorplan check tests none of the properties that these
+       revisions rely on (row gap, channel width, the field's east edge).
+       Run M's floorplan passes it as well.
+     - Minor
+     - Verdicts for each, shown to fail on a moved row.
+     - Not covered yet.
+   * - C6
+     - The region table of the Specification, section 9.2, is still run C's.
+     - Minor
+     - Recomputed when a revision is taken into the flow.
+     - Not covered yet.
