@@ -80,6 +80,35 @@ spacing markers at the ``rdata_a`` pins at y = 42.816 um, where the A
 macros' lowest pins sit on the B macros' top edge. This is the second ECO
 attempt (the first is R16, section 3).
 
+Sign-off of run Q (section 5) then failed ``drc`` and ``lvs`` on its GDS,
+which run M had passed: 54,559 markers of ``V1.M2.EN.2`` (enclosure of V1
+by M2) and 170 shapes of the database missing from the GDS on M2, with
+KLayout joining 184 M2 paths with short-edged ends while it streamed the
+DEF. The cause is the ECO's last extraction. The DEF written from the
+database right after the second route holds no V1 stacked directly on a
+V2; the same database after ``extract_parasitics`` holds 61,625:
+
+.. code-block:: text
+
+   before_extract 0
+   after_extract 61625
+
+(counts of ``VIA12 VIA23`` in ``write_def`` output of ``5_3_eco.odb``
+before and after extraction). The extractor rewrites the wires in its own
+order and drops the M2 between the two vias, and the stage wrote the
+routed database after that extraction. The final stage writes its
+database before it extracts, which is why run M was clean. Commit
+``c1de92c`` (branch ``route-fix``) moves the stage's last extraction after
+its last ``write_db``. The stage's last steps (antenna check, filler,
+supply connection) were then run by hand on run Q's ``5_3_eco.odb``,
+followed by the final stage and the GDS, in a folder of their own, and
+sign-off's DRC check passed on that GDS:
+
+.. code-block:: text
+
+   signoff run signoff/humpback_plt.toml --only drc -j 4 --out /var/cache/humpback/q_fix_drc
+   PASS  drc          3 of 3 items passed, 2102 s
+
 2. The crossbar fence revision
 ==============================
 
@@ -97,3 +126,103 @@ the region before it was stopped:
    [INFO GPL-0019] Utilization:                    -2.452 %
 
 The revision was withdrawn, and trial R went on without it.
+
+3. Trial R: outline, scan ends, grid and clock tree
+===================================================
+
+Trial R rebuilt run M's netlist from the floorplan to global routing in a
+worktree (branch ``field-north``) with four changes for the next full run.
+
+- The floorplan holds the outline at the goal's box, 355.968 x 237.600 um
+  (commit ``fcd87a7`` of R16, taken again).
+- The scan stitch swaps a chain end that is a synchronizer's first stage
+  with the nearest flop inwards that is not one. The earlier rule swapped
+  with the next flop only, and with the held outline chain 4 ended on a
+  first stage in CI's floorplan check (R16, section 5).
+- The grid of a power-grid analysis of run M's final database: M6 straps
+  of 0.640 um in pairs on an 8 um pitch through the feed rows, M7 straps of
+  1.2 um on 10 um, and the M5 pattern on the rail ends at the corridor's
+  west edge. On run M's final database, OpenROAD's drop analysis fed as
+  sign-off feeds it gave 2.50% on VDD and 2.48% on VSS against 5.02% and
+  4.05% with run M's own grid (sign-off: 5.09% and 4.11%).
+- Three clock-tree changes from an analysis of run M's tree: tree buffers
+  in the bank field whose loads all lie outside it move to their loads,
+  the output buffer's leaf buffers hang on one early-fed tap, and each bank
+  channel's four SRAM clock pins hang on one buffer at the channel's north
+  mouth.
+
+Its floorplan check on the placed database passed every rule:
+
+.. code-block:: text
+
+   PASS  utilization           50.07% of 63433.5 um2 (49 to 51)
+   PASS  outline               6 corners, box 355.968 x 237.600 um, notch 177.984 x 118.800 um
+   PASS  chains
+   PASS  power_tracks          M6 20.2%, M7 27.5% of tracks under supply straps (at most 30 each)
+
+So the outline goal and the scan stitch are ready for the next full run.
+The tree stage printed the following, against run M's tree stage.
+
+.. code-block:: text
+
+   clock buffers moved off the bank field: 73
+   output buffer tap: 24 leaf buffers, 3 repeaters
+   bank clock spine 0: 4 pins, parent clknet_leaf_8_core_clk_regs
+
+==============================  ==========  ==========
+Tree stage (placement RC)       Run M       Trial R
+==============================  ==========  ==========
+Balance target                  503.4 ps    515.5 ps
+Setup WNS before repair         -76.5 ps    -117.1 ps
+Hold WNS before repair          -59.2 ps    -72.5 ps
+Setup WNS after repair          -18.9 ps    -34.6 ps
+Hold WNS after repair           -23.9 ps    +8.9 ps
+Hold buffers                    9,881       9,482
+Clock-pin slew over 60 ps       88          78
+==============================  ==========  ==========
+
+Global routing was worse than run M's: 1,773 overflows against 1,054, 1,387
+of them over the bank macros against 779, and -397.4 ps of setup before
+repair against -264.4 ps.
+
+.. code-block:: text
+
+   M4             1353596        575524           42.52%             4 /  0 / 701
+   M6             1893295        305116           16.12%             2 /  0 / 852
+   Total          7980382       2397760           30.05%            10 /  8 / 1773
+
+The overflow grew at x = 170 to 190 um, over the last bank column and the
+south arm east of it, on the read buses of the banks (``rdata_a``,
+``rdata_b``). The new grid leaves the router more M6 over the die (1.89
+million against 1.13 million in its resource count), but each of its strap
+pairs blocks M6 over 1.4 um at a stretch.
+
+The same router on trial R's tree database, with no repair, was run twice
+by ``scripts/trials/grid_swap_route.tcl``: once with the database's grid and
+once with run M's grid rebuilt in its place.
+
+==================  ===========  ===========
+Overflow            Trial grid   Run M grid
+==================  ===========  ===========
+M4                  708          512
+M6                  837          640
+All layers          1,788        1,369
+==================  ===========  ===========
+
+The new grid costs about 420 overflows, and the rest of the rise over run
+M's 1,054 comes with trial R's placement and tree, which these runs do not
+separate. A third grid keeps run M's M6 and takes only the 1.2 um M7 and
+the M5 pattern on the corridor's rail ends. OpenROAD's drop analysis of
+run M's final database, fed as in sign-off, gives:
+
+=====================================  =======  =======  =====  =====
+Grid                                   VDD      VSS      M6     M7
+=====================================  =======  =======  =====  =====
+Run M's                                5.02%    4.05%    21.5%  21.9%
+Trial R's (M6 pairs on the feed rows)  2.50%    2.47%    20.2%  27.4%
+Run M's M6, new M7 and M5              2.90%    3.03%    21.5%  27.4%
+=====================================  =======  =======  =====  =====
+
+No grid tried so far meets both the drop and the routing: trial R's meets
+the drop and costs about 420 overflows, and the third misses VSS by 0.03
+points. Neither is taken into the flow yet.

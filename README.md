@@ -4,7 +4,7 @@ Humpback-PLT is the point-cloud attribute encoder of a volumetric-streaming SoC.
 
 ![Routed design of run M, cells coloured by unit (blue query pipeline, green bank field, crossbar and arbiter, dark orange directory reader, walkers and sequencer, light orange close unit, purple output buffer, red fabric and configuration receiver; grey boxes are the SRAM macros, beige the notch, the bank channels and the corridor)](runs/r16_layout.png)
 
-The design is **not signed off**, and release 1.0 is not made: its figures would come from a closed database, or from the best routed database once every miss has had three attempts, and the ECO has had one. The figures of record are run M's (R15, R16). Run M rebuilt everything from an empty `build/`, was routed, and went through `make signoff FINAL_FROM=route SIGNOFF_RECORD=--record` at commit `b886e9a`, which took 2 hours 24 minutes and ended `SIGNOFF FAIL`. Its final database is the routed one without the ECO: the ECO repaired hold and slew on extracted parasitics, but its detailed routing of the 9,634 touched nets reported 6,068,495 violations after its first pass and was stopped (R16, section 3). `runs/signoff.csv` holds the run's figures for the record check. Every miss is a row in `signoff/pending`.
+The design is **not signed off**, and release 1.0 is not made. The figures of record are run Q's (R17): run M's database (R15, R16) from global routing on, with the ECO moved into the routing stage's process, signed off by `make signoff SIGNOFF_RECORD=--record` at commit `4e28d6e`, whose stage inputs are those of commit `5429ad6`. It ended `SIGNOFF FAIL`. The ECO now runs in the chain and mends hold (-74.4 ps to -2.3 ps at FF), but its last extraction rewrote the routed wires before the database was written, so run Q's GDS fails `drc` and `lvs`, which run M passed. The fix (commit `c1de92c`) passed sign-off's `drc` and `lvs` on run Q's own ECO database (R17, section 1). The flow on `main` is now that of trial S, which reached global routing with no overflow for the first time (R17, section 4) but has not been routed or signed off. `runs/signoff.csv` holds run Q's figures. Every miss is a row in `signoff/pending`.
 
 ## RTL freeze
 
