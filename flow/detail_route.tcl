@@ -74,6 +74,30 @@ check_placement -verbose
 
 write_db $::env(FLOW_BUILD)/5_route.odb
 
+# ----------------------------------------------------------------------------
+# Figures on the new wires
+# ----------------------------------------------------------------------------
+# Extraction rewrites the wires in its own order, which stacks a V1 on a V2
+# without the M2 between them, and the GDS of run Q then broke V1.M2.EN.2
+# 54,559 times. It runs only once the routed database is written.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $flow_build/5_3_eco.spef
+read_spef -corner slow $flow_build/5_3_eco.spef
+read_spef -corner fast $flow_build/5_3_eco.spef
+set after [eco_figures]
+puts [format "eco result: setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d" {*}$after]
+
+set stats [open $flow_build/5_3_eco.txt w]
+foreach label {setup_wns_ps setup_tns_ps hold_wns_fast_ps hold_tns_fast_ps hold_wns_slow_ps slew_violations cap_violations} \
+        value_before $before value_after $after {
+    puts $stats [format "%-20s %12.1f %12.1f" $label $value_before $value_after]
+}
+puts $stats [format "%-20s %12d" cells_changed $changed_cells]
+puts $stats [format "%-20s %12d" nets_touched [array size touched]]
+puts $stats [format "%-20s %12d" drc_violations [count_drc $flow_build/5_3_eco_drc.rpt]]
+close $stats
+
+
 set drc_count [count_drc $::env(FLOW_BUILD)/5_3_eco_drc.rpt]
 set stats [open $::env(FLOW_BUILD)/5_route.txt w]
 puts $stats [format "drc_violations_before_eco %d" $route_drc]

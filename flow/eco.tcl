@@ -135,23 +135,3 @@ detailed_route \
     {*}$route_options
 
 write_db $flow_build/5_3_eco.odb
-
-# ----------------------------------------------------------------------------
-# Figures on the new wires
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_build/5_3_eco.spef
-read_spef -corner slow $flow_build/5_3_eco.spef
-read_spef -corner fast $flow_build/5_3_eco.spef
-set after [eco_figures]
-puts [format "eco result: setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d" {*}$after]
-
-set stats [open $flow_build/5_3_eco.txt w]
-foreach label {setup_wns_ps setup_tns_ps hold_wns_fast_ps hold_tns_fast_ps hold_wns_slow_ps slew_violations cap_violations} \
-        value_before $before value_after $after {
-    puts $stats [format "%-20s %12.1f %12.1f" $label $value_before $value_after]
-}
-puts $stats [format "%-20s %12d" cells_changed $changed_cells]
-puts $stats [format "%-20s %12d" nets_touched [array size touched]]
-puts $stats [format "%-20s %12d" drc_violations [count_drc $flow_build/5_3_eco_drc.rpt]]
-close $stats
