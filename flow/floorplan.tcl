@@ -48,6 +48,14 @@ set site_grid 0.432
 set row_grid  0.270
 set half_width  [expr {$site_grid * round(sqrt($box_area * 1.5) / 2.0 / $site_grid)}]
 set half_height [expr {$row_grid * round(sqrt($box_area / 1.5) / 2.0 / $row_grid)}]
+# The specification's outline goal is the box of the RTL freeze, 355.968 x
+# 237.600 um (84,578 um2). The netlist after the enable change needs a box
+# 0.864 um wider at exactly 50%, so the box is held at the goal's and the
+# utilization rises to 50.07% (run P), inside the 49 to 51% limit.
+set goal_half_width  177.984
+set goal_half_height 118.800
+set half_width  [expr {min($half_width, $goal_half_width)}]
+set half_height [expr {min($half_height, $goal_half_height)}]
 set die_width   [expr {2.0 * $half_width}]
 set die_height  [expr {2.0 * $half_height}]
 set outline_area [expr {3.0 * $half_width * $half_height}]
