@@ -838,7 +838,10 @@ For the second synthesis (run C) the formula alone gives L = 69,804 um2.
 The flow rounds the half width of the box to the 0.432 um grid of sites and
 M5 tracks and the half height to the 0.270 um row grid, and the L then holds
 69,687 um2 at a utilization of 50.08%. The values in the following table are
-the flow's, after that rounding. The outline is frozen with the RTL.
+the flow's, after that rounding. The outline is frozen with the RTL: where
+a later netlist's area gives a larger box by the formula, the flow holds
+the frozen box of section 8 and the utilization rises (50.07% for the
+netlist after the enable change), within the floorplan check's 49 to 51%.
 
 ===========================  ===============================
 Quantity                     Value
