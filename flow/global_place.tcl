@@ -105,14 +105,27 @@ proc branch_order {names} {
     return $ordered
 }
 
-# A synchronizer's first stage never ends a chain, so it is moved inwards.
+# A synchronizer's first stage never ends a chain, so it changes places with
+# the nearest flop inwards that is not one. A swap with the next flop alone
+# leaves a first stage at the end when the next flop is one too; with the
+# outline held at the goal's box, chain 4 ended on a first stage in the
+# floorplan check, and this is the only order that gives that.
 proc clear_ends {chain} {
     set last [expr {[llength $chain] - 1}]
-    foreach {end inner} [list 0 1 $last [expr {$last - 1}]] {
-        if {[string match *stage1* [lindex $chain $end]] && $inner >= 0 && $inner <= $last} {
-            set held [lindex $chain $end]
-            lset chain $end [lindex $chain $inner]
-            lset chain $inner $held
+    foreach {end step} [list 0 1 $last -1] {
+        if {![string match *stage1* [lindex $chain $end]]} {
+            continue
+        }
+        for {set inner [expr {$end + $step}]} {$inner >= 0 && $inner <= $last} {incr inner $step} {
+            if {![string match *stage1* [lindex $chain $inner]]} {
+                set held [lindex $chain $end]
+                lset chain $end [lindex $chain $inner]
+                lset chain $inner $held
+                break
+            }
+        }
+        if {[string match *stage1* [lindex $chain $end]]} {
+            error "scan: every flop of a chain is a synchronizer's first stage"
         }
     }
     return $chain
