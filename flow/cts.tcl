@@ -79,6 +79,166 @@ clock_tree_synthesis \
 set cells_tree [llength [$block getInsts]]
 
 # ----------------------------------------------------------------------------
+# Tree buffers off the bank field
+# ----------------------------------------------------------------------------
+# The builder put about 75 buffers on the last bank channel although all
+# their loads lay east of the field, so their nets crossed the last bank
+# column on M6 or went round a macro on M2 and M3 (run M: all 170 register
+# clock pins over 60 ps at TT were on 17 such leaf nets). A buffer in the
+# field whose loads all lie outside it moves to their centre, as long as
+# that centre lies outside the field too, leaves first, until none moves.
+set field_box {}
+foreach inst [$block getInsts] {
+    if {[string match u_bank_field/u_bank_*/u_macro [$inst getName]]} {
+        set box [$inst getBBox]
+        if {$field_box eq ""} {
+            set field_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lassign $field_box x0 y0 x1 y1
+            set field_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+                [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+        }
+    }
+}
+lassign $field_box field_x0 field_y0 field_x1 field_y1
+
+set field_moves 0
+while {1} {
+    set moved 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [llength $loads] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getLocation] x y
+        if {$x < $field_x0 || $x > $field_x1 || $y < $field_y0 || $y > $field_y1} {
+            continue
+        }
+        set sum_x 0.0
+        set sum_y 0.0
+        set outside 1
+        foreach inst $loads {
+            lassign [$inst getLocation] load_x load_y
+            if {$load_x >= $field_x0 && $load_x <= $field_x1 && $load_y >= $field_y0 && $load_y <= $field_y1} {
+                set outside 0
+                break
+            }
+            set sum_x [expr {$sum_x + $load_x}]
+            set sum_y [expr {$sum_y + $load_y}]
+        }
+        if {!$outside} {
+            continue
+        }
+        set centre_x [expr {round($sum_x / [llength $loads])}]
+        set centre_y [expr {round($sum_y / [llength $loads])}]
+        if {$centre_x >= $field_x0 && $centre_x <= $field_x1 && $centre_y >= $field_y0 && $centre_y <= $field_y1} {
+            continue
+        }
+        $driver setLocation $centre_x $centre_y
+        incr moved
+    }
+    incr field_moves $moved
+    if {$moved == 0} {
+        break
+    }
+}
+puts "clock buffers moved off the bank field: $field_moves"
+
+# ----------------------------------------------------------------------------
+# Output buffer tap
+# ----------------------------------------------------------------------------
+# The output buffer's registers hung on three branches that left the trunk
+# beside the bank field and ran about 190 um east, and its port registers
+# arrived at 511 to 572 ps against a register mean of 480 ps (run M). Its
+# leaf buffers move onto one tap at their centre, fed from the trunk's first
+# register net through repeaters about 60 um apart, so that the tap arrives
+# early and the balance below pads it to the common target.
+set tap_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [string match u_output_buffer/* [[$iterm getInst] getName]]} {
+            lappend tap_leaves $inst
+            break
+        }
+    }
+}
+set feed_net [$block findNet clknet_0_core_clk_regs]
+if {[llength $tap_leaves] == 0 || $feed_net eq "NULL"} {
+    error "output buffer tap: [llength $tap_leaves] leaf buffers, feed net $feed_net"
+}
+set sum_x 0.0
+set sum_y 0.0
+foreach inst $tap_leaves {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+}
+set tap_x [expr {round($sum_x / [llength $tap_leaves])}]
+set tap_y [expr {round($sum_y / [llength $tap_leaves])}]
+
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set tap     [odb::dbInst_create $block $repeater_master output_clk_tap]
+set tap_net [odb::dbNet_create $block output_clk_tap]
+$tap_net setSigType CLOCK
+[$tap findITerm Y] connect $tap_net
+$tap setLocation $tap_x $tap_y
+$tap setPlacementStatus PLACED
+foreach inst $tap_leaves {
+    set input [$inst findITerm A]
+    $input disconnect
+    $input connect $tap_net
+}
+
+# The feed runs east at the height of the tree's root, south of the notch,
+# and then south to the tap.
+foreach iterm [$feed_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        lassign [[$iterm getInst] getLocation] feed_x feed_y
+    }
+}
+set half_height_um [expr {[[$block getDieArea] yMax] / 2.0 / $dbu}]
+set feed_y [expr {min($feed_y, round(($half_height_um - 10.0) * $dbu))}]
+set step [expr {round(60.0 * $dbu)}]
+set points {}
+for {set x [expr {$feed_x + $step}]} {$x < $tap_x} {incr x $step} {
+    lappend points [list $x $feed_y]
+}
+for {set y [expr {$feed_y - $step}]} {$y > $tap_y + $step / 2} {incr y [expr {-$step}]} {
+    lappend points [list $tap_x $y]
+}
+set upstream $feed_net
+set index 0
+foreach point $points {
+    set repeater     [odb::dbInst_create $block $repeater_master output_clk_feed_$index]
+    set repeater_net [odb::dbNet_create $block output_clk_feed_$index]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $upstream
+    [$repeater findITerm Y] connect $repeater_net
+    $repeater setLocation {*}$point
+    $repeater setPlacementStatus PLACED
+    set upstream $repeater_net
+    incr index
+}
+[$tap findITerm A] connect $upstream
+puts "output buffer tap: [llength $tap_leaves] leaf buffers, [llength $points] repeaters"
+global_connect
+detailed_placement -max_displacement {150 150}
+
+# ----------------------------------------------------------------------------
 # Arrivals on the built tree
 # ----------------------------------------------------------------------------
 # The constraints are read with the tree built, so that clocks propagate and
@@ -212,6 +372,65 @@ foreach iterm $macro_clock_pins {
 }
 global_connect
 puts [join $hung "\n"]
+
+# ----------------------------------------------------------------------------
+# Bank clock spines
+# ----------------------------------------------------------------------------
+# A bank's clock pin hung on the nearest suitable tree net by its driver's
+# place, and that net could cross bank columns (run M: the b5 pin's net
+# spanned 95 um across two columns and arrived at 617 ps against a register
+# mean of 480 ps). The four clock pins of each channel's banks get one
+# buffer at the channel's north mouth, on the parent net of the pin buffer
+# nearest the mouth, and their pin buffers move into the channel, so that no
+# bank clock net crosses a column. The balance below pads the spine.
+set spine_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set mouth_y [expr {$field_y1 + round(1.7 * $dbu)}]
+set channel_buffers [dict create]
+foreach iterm $macro_clock_pins {
+    set inst [$iterm getInst]
+    if {![string match u_bank_field/* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set half_channel [expr {round(6.0 * $dbu)}]
+    if {[$inst getOrient] eq "MY"} {
+        set channel_x [expr {[$box xMax] + $half_channel}]
+    } else {
+        set channel_x [expr {[$box xMin] - $half_channel}]
+    }
+    set channel_key [expr {round($channel_x / (2.0 * $half_channel))}]
+    foreach candidate [[$iterm getNet] getITerms] {
+        if {[$candidate isOutputSignal]} {
+            dict lappend channel_buffers $channel_key [list [$candidate getInst] $channel_x]
+        }
+    }
+}
+set spine_index 0
+dict for {channel_key entries} $channel_buffers {
+    set entries [lsort -decreasing -integer -command {apply {{a b} {
+        expr {[lindex [[lindex $a 0] getLocation] 1] - [lindex [[lindex $b 0] getLocation] 1]}
+    }}} $entries]
+    lassign [lindex $entries 0] top_buffer channel_x
+    set parent_net [[$top_buffer findITerm A] getNet]
+    set spine     [odb::dbInst_create $block $spine_master bank_clk_spine_$spine_index]
+    set spine_net [odb::dbNet_create $block bank_clk_spine_$spine_index]
+    $spine_net setSigType CLOCK
+    [$spine findITerm A] connect $parent_net
+    [$spine findITerm Y] connect $spine_net
+    $spine setLocation $channel_x $mouth_y
+    $spine setPlacementStatus PLACED
+    foreach entry $entries {
+        lassign $entry buffer
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect $spine_net
+        lassign [$buffer getLocation] x y
+        $buffer setLocation $channel_x $y
+    }
+    puts "bank clock spine $spine_index: [llength $entries] pins, parent [$parent_net getName]"
+    incr spine_index
+}
+global_connect
 
 # Gated branches whose registers lie on both arms of the L get buffers at
 # their centroid in the notch, up to about 60 um from the nearest row, so

@@ -31,13 +31,39 @@ set layer_m7 [$tech findLayer M7]
 # ----------------------------------------------------------------------------
 # Core grid
 # ----------------------------------------------------------------------------
+# Feed rows lie at 20 um and every 40 um above it. The M6 pair pitch of 8 um
+# divides 40 um, so a VSS and a VDD strap pass through every feed row and
+# each feed point sits on a crossing. The wider straps on the longer pitch
+# take no more M6 tracks over the bank field than 0.288 um every 4.32 um.
+set core    [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set feed_pitch 40.0
+set feed_row   [expr {$feed_pitch / 2.0}]
+set m6_width   0.640
+set m6_gap     0.128
+set m6_pitch   8.0
+set m6_offset  [expr {fmod($feed_row - ($m6_width + $m6_gap) / 2.0 - $core_y0, $m6_pitch)}]
+
+# Rows stop at the corridor. In run M the last VDD M5 strap began exactly
+# where the rails end, so it got no vias and the densest cells of the core
+# hung 5 um from the next strap. The M5 pattern is shifted so that a pair
+# lands on the rail ends at the corridor's west edge.
+set rows_west_end 0
+foreach row [$block getRows] {
+    if {[string match *_west [$row getName]]} {
+        set rows_west_end [expr {max($rows_west_end, [[$row getBBox] xMax])}]
+    }
+}
+set m5_offset [expr {fmod(double($rows_west_end) / $dbu - 0.50 - $core_x0, 5.4)}]
+
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 1.872 -pitch 4.32 -offset 0.540
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.656 -pitch 6.4  -offset 1.600
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset
+add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_gap -pitch $m6_pitch -offset $m6_offset
+add_pdn_stripe -grid core -layer M7 -width 1.200 -spacing 3.800 -pitch 10.0 -offset 1.600
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -121,7 +147,6 @@ foreach layer_name {M6 M7} {
 # ----------------------------------------------------------------------------
 # Supplies enter on M7 on a 40 um pitch. Each point is moved onto the nearest
 # M7 strap of its net inside the outline.
-set feed_pitch 40.0
 set die [$block getDieArea]
 set sources [open $::env(FLOW_BUILD)/power_sources.txt w]
 set sources_toml [open $::env(FLOW_BUILD)/power_sources.toml w]
