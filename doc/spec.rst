@@ -951,22 +951,41 @@ M7     vertical     1.200 um  10.0 um     43.0 of 156.3  27.5%
 =====  ===========  ========  ==========  =============  ============
 
 The limit is 30% on each of M6 and M7, which leaves about two points for the
-feed points and for rounding at the edges of the outline. The flow of run C
-builds narrower straps, 0.288 um on a 4.32 um pitch on M6 and 0.544 um on a
-6.4 um pitch on M7, measured at 21.4% and 21.9% of the tracks. The estimate
-of section 10.2 leaves that grid almost no margin under the drop limit, and
-the drop has not been analysed yet, so the straps of the table are the first
-change to make if the analysis shows a miss. The macros connect
-from their M4 supply bars to M5. Over the bank field the M7 straps are kept
-off the channels, because the channels carry the buses north on M5 and M7.
-M6 keeps its pitch there, since the buses cross the field north to south.
+feed points and for rounding at the edges of the outline. The grid as built
+differs from the table on M6, where the straps must not take more tracks
+over the bank field than the runs up to M did, because M6 is the only
+horizontal layer over the banks. Its straps are 0.640 um wide with a
+0.128 um gap inside a pair, on an 8 um pair pitch, placed so that a pair
+crosses every feed row (y = 20 um and every 40 um above it) and each feed
+point sits on an M6 and M7 crossing. M7 follows the table. The M5 pattern is
+shifted so that a pair lands on the ends of the rails at the corridor's west
+edge, where the rows are cut. The macros connect from their M4 supply bars
+to M5. The measured shares are given in the following table.
+
+=====  ========  ==========  ============  ==================
+Layer  Width     Pair pitch  Track share   Run
+=====  ========  ==========  ============  ==================
+M6     0.640 um  8.0 um      20.2%         trial R, grid stage
+M7     1.200 um  10.0 um     27.5%         trial R, grid stage
+=====  ========  ==========  ============  ==================
+
+Up to run M the grid had 0.288 um M6 straps on a 4.32 um pitch and 0.544 um
+M7 straps on a 6.4 um pitch (21.5% and 21.9%), and sign-off measured 5.09%
+on VDD at the corridor's west edge and 4.11% on VSS at a bank macro. At the
+corridor the last VDD M5 strap began exactly where the cut rails end, so it
+had no vias to them, and over the field each feed point stood on one narrow
+M7 strap between two M6 crossings. OpenROAD's drop analysis of run M's
+final database with the grid above, fed as sign-off feeds it, gives 2.50% on
+VDD and 2.48% on VSS (5.02% and 4.05% with run M's own grid).
 
 10.2 Feed points and static drop
 --------------------------------
 
 Each feed point serves a tile of 40 x 40 um, so the L of 69,687 um2
-(section 9.1) has 42 feed points for each net. The limit on static drop is 3% per rail, which
-is 18.9 mV at 0.63 V.
+(section 9.1) has 42 feed points for each net. The limit on static drop is
+3% per rail. Sign-off measures the drop against the typical library's
+0.7 V, which makes the limit 21.0 mV, while the estimates below take the
+slow corner's 0.63 V and 18.9 mV.
 
 The bank field has the highest current density. A 256x64 macro draws 3 mW on
 702 um2, which is 4.27 uW/um2 or 6.8 uA/um2 at 0.63 V. Taken over a whole
