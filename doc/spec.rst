@@ -865,7 +865,7 @@ Placement follows the data flow, in the following order.
 
 1. The sixteen 256x64 banks form a bank field at the west end of the south
    arm, flush with the south edge. Each bank number has a column of its B
-   macro with its A macro above it, 84 um high.
+   macro with its A macro 0.48 um above it, 84.5 um high.
 2. Columns stand in facing pairs. The macro pins are on M4 at one edge, so
    the west column of a pair is mirrored (MY) and the east column is not
    (R0), and both pin edges face a shared channel. The channel holds the
@@ -882,18 +882,30 @@ Placement follows the data flow, in the following order.
    AHB-Lite pins.
 
 Each channel carries the pins of four macros, 4 x 139 signals, north out of
-the bank field. A 12 um channel holds the 256 read-data flip-flops at low
-density and gives 333 vertical tracks on M3 and 250 on M5, and the rest of
-the buses cross the macro columns on M5 and M7, which the macros do not
-block. Four abutting pairs of 2 x 16.72 um columns with a 12 um channel each
-make a bank field 181.8 um wide (182.1 um on the site grid). The field
-starts on the core margin of 0.8 um, so its top is at y = 84.8 um. At the
-frozen outline the notch's west edge is at x = 178.0 um and its south edge at
-y = 118.8 um, so the bank field reaches 4.6 um under the notch. The strip
-between the top of the bank field and the notch's south edge is 34.0 um
-high. The corridor covers this strip from 10 um west of the notch's west
-edge to 10 um east of the bank field's east edge, so it spans x = 168.0 to
-192.6 um and y = 84.8 to 118.8 um. The rest of the strip, west
+the bank field. A 9 um channel (9.018 um on the site grid) gives 250
+vertical tracks on M3 and 187 on M5, and the rest of the buses cross the
+macro columns on M5 and M7, which the macros do not block. Four abutting
+pairs of 2 x 16.74 um columns with a 9.018 um channel each make a bank field
+170.0 um wide. The field starts on the core margin of 0.5 um in x and 0.8 um
+in y, so it ends at x = 170.5 um and its top is at y = 85.3 um. At the frozen
+outline the notch's west edge is at x = 178.0 um and its south edge at
+y = 118.8 um.
+
+Every net between the west arm or the bank field and the east half of the
+south arm crosses the south arm under the notch's west edge. Over a bank M2
+and M4 are blocked and M6 is the only horizontal layer. Up to run M the
+channels were 12 um wide, the field was 182.1 um wide and its last column
+reached 4.6 um past the notch's west edge, and global routing overflowed
+there (405 horizontal overflows at x = 177.8 to 181.8 um over the field in
+run M). With 9 um channels the field ends 7.5 um short of the edge, so the
+whole height of the south arm under it is open to every layer. The rows
+stand 0.48 um apart, because the A macros' lowest pins sat on the B macros'
+top edge, where run Q left 16 M4 spacing markers.
+
+The strip between the top of the bank field and the notch's south edge is
+33.5 um high. The corridor covers this strip from 10 um west of the bank
+field's east edge to 10 um east of the notch's west edge, so it spans
+x = 160.5 to 188.0 um and y = 85.3 to 118.8 um. The rest of the strip, west
 of the corridor, is open to cells.
 
 The datapath cannot therefore sit in the joint, directly north of the bank

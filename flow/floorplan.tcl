@@ -103,7 +103,19 @@ source $platform/openRoad/make_tracks.tcl
 # Sixteen banks stand in eight columns at the west end of the south arm, B at
 # the south edge and A above it. Each pair of columns faces a shared channel,
 # the even bank mirrored so that both pin edges open onto it.
-set channel_width [on_sites 12.0]
+#
+# Every net between the west arm or the bank field and the east half of the
+# south arm crosses the south arm under the notch's west edge. Over a bank
+# M2 and M4 are blocked and M6 is the only horizontal layer, and with 12 um
+# channels the last bank column reached 4.6 um past that edge, where run M's
+# global route overflowed (405 overflows at x 177.8 to 181.8 um over the
+# field). With 9 um channels the field ends 7.5 um short of the edge, so the
+# whole height of the south arm there is open to every layer.
+set channel_width [on_sites 9.0]
+
+# The A macros' lowest pins sat on the B macros' top edge, where run Q left
+# 16 M4 spacing markers, so the rows stand 0.48 um apart (ten M4 tracks).
+set row_gap 0.48
 set bank_master   [[ord::get_db] findMaster fakeram_256x64]
 set bank_width    [on_sites [microns [$bank_master getWidth]]]
 set bank_height   [microns [$bank_master getHeight]]
@@ -113,7 +125,7 @@ set core_area        [$block getCoreArea]
 set bank_field_west  [on_sites [microns [$core_area xMin]]]
 set bank_field_south [expr {0.048 * ceil([microns [$core_area yMin]] / 0.048 - 1e-6)}]
 set bank_field_east  [expr {$bank_field_west + 4.0 * $pair_width}]
-set bank_field_top   [expr {$bank_field_south + 2.0 * $bank_height}]
+set bank_field_top   [expr {$bank_field_south + 2.0 * $bank_height + $row_gap}]
 set channels {}
 
 foreach inst [$block getInsts] {
@@ -130,7 +142,7 @@ foreach inst [$block getInsts] {
         set x [expr {$x + $bank_width + $channel_width}]
         set orientation R0
     }
-    set y [expr {$side eq "b" ? $bank_field_south : $bank_field_south + $bank_height}]
+    set y [expr {$side eq "b" ? $bank_field_south : $bank_field_south + $bank_height + $row_gap}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
