@@ -868,8 +868,9 @@ Placement follows the data flow, in the following order.
    macro with its A macro 0.48 um above it, 84.5 um high.
 2. Columns stand in facing pairs. The macro pins are on M4 at one edge, so
    the west column of a pair is mirrored (MY) and the east column is not
-   (R0), and both pin edges face a shared channel. The channel holds the
-   pair's read-data registers.
+   (R0), and both pin edges face a shared channel. The channel carries
+   the pairs' pins and the hold buffers of their inputs, and a soft
+   placement blockage keeps other cells out.
 3. A routing corridor takes the joint of the two arms, north of the east end
    of the bank field. It is a hard placement blockage with its rows cut,
    and it holds no cells.
