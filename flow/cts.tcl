@@ -392,13 +392,24 @@ foreach iterm $macro_clock_pins {
         continue
     }
     set box [$inst getBBox]
-    set half_channel [expr {round(6.0 * $dbu)}]
-    if {[$inst getOrient] eq "MY"} {
-        set channel_x [expr {[$box xMax] + $half_channel}]
-    } else {
-        set channel_x [expr {[$box xMin] - $half_channel}]
+    set facing_edges {}
+    foreach other [$block getInsts] {
+        if {![string match u_bank_field/u_bank_*/u_macro [$other getName]]} {
+            continue
+        }
+        set other_box [$other getBBox]
+        if {[$inst getOrient] eq "MY" && [$other_box xMin] > [$box xMax]} {
+            lappend facing_edges [$other_box xMin]
+        } elseif {[$inst getOrient] ne "MY" && [$other_box xMax] < [$box xMin]} {
+            lappend facing_edges [$other_box xMax]
+        }
     }
-    set channel_key [expr {round($channel_x / (2.0 * $half_channel))}]
+    if {[$inst getOrient] eq "MY"} {
+        set channel_x [expr {([$box xMax] + [tcl::mathfunc::min {*}$facing_edges]) / 2}]
+    } else {
+        set channel_x [expr {([$box xMin] + [tcl::mathfunc::max {*}$facing_edges]) / 2}]
+    }
+    set channel_key $channel_x
     foreach candidate [[$iterm getNet] getITerms] {
         if {[$candidate isOutputSignal]} {
             dict lappend channel_buffers $channel_key [list [$candidate getInst] $channel_x]
