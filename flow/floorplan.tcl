@@ -351,6 +351,18 @@ spread_pins $west_pins M4 upright \
     [expr {$half_height + $corner_clearance}] [expr {$die_height - $corner_clearance}] 0.0 1
 
 # ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell on many loads, up to 324 buffers of a
+# quantizer row, and repair_design never buffers a constant net. In run M
+# 931 of the 1,018 pins over the slew limit at sign-off were on such nets,
+# so every load gets a tie cell of its own.
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    set tie_cell [lindex [get_lib_cells [file dirname $tie_pin]] 0]
+    repair_tie_fanout -separation 0 [get_name [get_property $tie_cell library]]/$tie_pin
+}
+
+# ----------------------------------------------------------------------------
 # Result
 # ----------------------------------------------------------------------------
 write_db $flow_build/2_floorplan.odb
