@@ -48,6 +48,14 @@ set site_grid 0.432
 set row_grid  0.270
 set half_width  [expr {$site_grid * round(sqrt($box_area * 1.5) / 2.0 / $site_grid)}]
 set half_height [expr {$row_grid * round(sqrt($box_area / 1.5) / 2.0 / $row_grid)}]
+# The specification's outline goal is the box of the RTL freeze, 355.968 x
+# 237.600 um (84,578 um2). The netlist after the enable change needs a box
+# 0.864 um wider at exactly 50%, so the box is held at the goal's and the
+# utilization rises to 50.07% (run P), inside the 49 to 51% limit.
+set goal_half_width  177.984
+set goal_half_height 118.800
+set half_width  [expr {min($half_width, $goal_half_width)}]
+set half_height [expr {min($half_height, $goal_half_height)}]
 set die_width   [expr {2.0 * $half_width}]
 set die_height  [expr {2.0 * $half_height}]
 set outline_area [expr {3.0 * $half_width * $half_height}]
@@ -95,7 +103,19 @@ source $platform/openRoad/make_tracks.tcl
 # Sixteen banks stand in eight columns at the west end of the south arm, B at
 # the south edge and A above it. Each pair of columns faces a shared channel,
 # the even bank mirrored so that both pin edges open onto it.
-set channel_width [on_sites 12.0]
+#
+# Every net between the west arm or the bank field and the east half of the
+# south arm crosses the south arm under the notch's west edge. Over a bank
+# M2 and M4 are blocked and M6 is the only horizontal layer, and with 12 um
+# channels the last bank column reached 4.6 um past that edge, where run M's
+# global route overflowed (405 overflows at x 177.8 to 181.8 um over the
+# field). With 9 um channels the field ends 7.5 um short of the edge, so the
+# whole height of the south arm there is open to every layer.
+set channel_width [on_sites 9.0]
+
+# The A macros' lowest pins sat on the B macros' top edge, where run Q left
+# 16 M4 spacing markers, so the rows stand 0.48 um apart (ten M4 tracks).
+set row_gap 0.48
 set bank_master   [[ord::get_db] findMaster fakeram_256x64]
 set bank_width    [on_sites [microns [$bank_master getWidth]]]
 set bank_height   [microns [$bank_master getHeight]]
@@ -105,7 +125,7 @@ set core_area        [$block getCoreArea]
 set bank_field_west  [on_sites [microns [$core_area xMin]]]
 set bank_field_south [expr {0.048 * ceil([microns [$core_area yMin]] / 0.048 - 1e-6)}]
 set bank_field_east  [expr {$bank_field_west + 4.0 * $pair_width}]
-set bank_field_top   [expr {$bank_field_south + 2.0 * $bank_height}]
+set bank_field_top   [expr {$bank_field_south + 2.0 * $bank_height + $row_gap}]
 set channels {}
 
 foreach inst [$block getInsts] {
@@ -122,7 +142,7 @@ foreach inst [$block getInsts] {
         set x [expr {$x + $bank_width + $channel_width}]
         set orientation R0
     }
-    set y [expr {$side eq "b" ? $bank_field_south : $bank_field_south + $bank_height}]
+    set y [expr {$side eq "b" ? $bank_field_south : $bank_field_south + $bank_height + $row_gap}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
@@ -329,6 +349,18 @@ spread_pins [port_names {cf_valid cf_ready cf_last cf_data[*]}] M4 upright \
 set west_pins [port_names {ahb_* fab_clk fab_rst_n scan_*}]
 spread_pins $west_pins M4 upright \
     [expr {$half_height + $corner_clearance}] [expr {$die_height - $corner_clearance}] 0.0 1
+
+# ----------------------------------------------------------------------------
+# Tie cells
+# ----------------------------------------------------------------------------
+# Synthesis leaves one tie cell on many loads, up to 324 buffers of a
+# quantizer row, and repair_design never buffers a constant net. In run M
+# 931 of the 1,018 pins over the slew limit at sign-off were on such nets,
+# so every load gets a tie cell of its own.
+foreach tie_pin {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+    set tie_cell [lindex [get_lib_cells [file dirname $tie_pin]] 0]
+    repair_tie_fanout -separation 0 [get_name [get_property $tie_cell library]]/$tie_pin
+}
 
 # ----------------------------------------------------------------------------
 # Result
