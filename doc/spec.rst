@@ -838,7 +838,10 @@ For the second synthesis (run C) the formula alone gives L = 69,804 um2.
 The flow rounds the half width of the box to the 0.432 um grid of sites and
 M5 tracks and the half height to the 0.270 um row grid, and the L then holds
 69,687 um2 at a utilization of 50.08%. The values in the following table are
-the flow's, after that rounding. The outline is frozen with the RTL.
+the flow's, after that rounding. The outline is frozen with the RTL: where
+a later netlist's area gives a larger box by the formula, the flow holds
+the frozen box of section 8 and the utilization rises (50.07% for the
+netlist after the enable change), within the floorplan check's 49 to 51%.
 
 ===========================  ===============================
 Quantity                     Value
@@ -862,11 +865,12 @@ Placement follows the data flow, in the following order.
 
 1. The sixteen 256x64 banks form a bank field at the west end of the south
    arm, flush with the south edge. Each bank number has a column of its B
-   macro with its A macro above it, 84 um high.
+   macro with its A macro 0.48 um above it, 84.5 um high.
 2. Columns stand in facing pairs. The macro pins are on M4 at one edge, so
    the west column of a pair is mirrored (MY) and the east column is not
-   (R0), and both pin edges face a shared channel. The channel holds the
-   pair's read-data registers.
+   (R0), and both pin edges face a shared channel. The channel carries
+   the pairs' pins and the hold buffers of their inputs, and a soft
+   placement blockage keeps other cells out.
 3. A routing corridor takes the joint of the two arms, north of the east end
    of the bank field. It is a hard placement blockage with its rows cut,
    and it holds no cells.
@@ -879,18 +883,30 @@ Placement follows the data flow, in the following order.
    AHB-Lite pins.
 
 Each channel carries the pins of four macros, 4 x 139 signals, north out of
-the bank field. A 12 um channel holds the 256 read-data flip-flops at low
-density and gives 333 vertical tracks on M3 and 250 on M5, and the rest of
-the buses cross the macro columns on M5 and M7, which the macros do not
-block. Four abutting pairs of 2 x 16.72 um columns with a 12 um channel each
-make a bank field 181.8 um wide (182.1 um on the site grid). The field
-starts on the core margin of 0.8 um, so its top is at y = 84.8 um. At the
-frozen outline the notch's west edge is at x = 178.0 um and its south edge at
-y = 118.8 um, so the bank field reaches 4.6 um under the notch. The strip
-between the top of the bank field and the notch's south edge is 34.0 um
-high. The corridor covers this strip from 10 um west of the notch's west
-edge to 10 um east of the bank field's east edge, so it spans x = 168.0 to
-192.6 um and y = 84.8 to 118.8 um. The rest of the strip, west
+the bank field. A 9 um channel (9.018 um on the site grid) gives 250
+vertical tracks on M3 and 187 on M5, and the rest of the buses cross the
+macro columns on M5 and M7, which the macros do not block. Four abutting
+pairs of 2 x 16.74 um columns with a 9.018 um channel each make a bank field
+170.0 um wide. The field starts on the core margin of 0.5 um in x and 0.8 um
+in y, so it ends at x = 170.5 um and its top is at y = 85.3 um. At the frozen
+outline the notch's west edge is at x = 178.0 um and its south edge at
+y = 118.8 um.
+
+Every net between the west arm or the bank field and the east half of the
+south arm crosses the south arm under the notch's west edge. Over a bank M2
+and M4 are blocked and M6 is the only horizontal layer. Up to run M the
+channels were 12 um wide, the field was 182.1 um wide and its last column
+reached 4.6 um past the notch's west edge, and global routing overflowed
+there (405 horizontal overflows at x = 177.8 to 181.8 um over the field in
+run M). With 9 um channels the field ends 7.5 um short of the edge, so the
+whole height of the south arm under it is open to every layer. The rows
+stand 0.48 um apart, because the A macros' lowest pins sat on the B macros'
+top edge, where run Q left 16 M4 spacing markers.
+
+The strip between the top of the bank field and the notch's south edge is
+33.5 um high. The corridor covers this strip from 10 um west of the bank
+field's east edge to 10 um east of the notch's west edge, so it spans
+x = 160.5 to 188.0 um and y = 85.3 to 118.8 um. The rest of the strip, west
 of the corridor, is open to cells.
 
 The datapath cannot therefore sit in the joint, directly north of the bank
@@ -948,22 +964,41 @@ M7     vertical     1.200 um  10.0 um     43.0 of 156.3  27.5%
 =====  ===========  ========  ==========  =============  ============
 
 The limit is 30% on each of M6 and M7, which leaves about two points for the
-feed points and for rounding at the edges of the outline. The flow of run C
-builds narrower straps, 0.288 um on a 4.32 um pitch on M6 and 0.544 um on a
-6.4 um pitch on M7, measured at 21.4% and 21.9% of the tracks. The estimate
-of section 10.2 leaves that grid almost no margin under the drop limit, and
-the drop has not been analysed yet, so the straps of the table are the first
-change to make if the analysis shows a miss. The macros connect
-from their M4 supply bars to M5. Over the bank field the M7 straps are kept
-off the channels, because the channels carry the buses north on M5 and M7.
-M6 keeps its pitch there, since the buses cross the field north to south.
+feed points and for rounding at the edges of the outline. The grid as built
+differs from the table on M6, where the straps must not take more tracks
+over the bank field than the runs up to M did, because M6 is the only
+horizontal layer over the banks. Its straps are 0.640 um wide with a
+0.128 um gap inside a pair, on an 8 um pair pitch, placed so that a pair
+crosses every feed row (y = 20 um and every 40 um above it) and each feed
+point sits on an M6 and M7 crossing. M7 follows the table. The M5 pattern is
+shifted so that a pair lands on the ends of the rails at the corridor's west
+edge, where the rows are cut. The macros connect from their M4 supply bars
+to M5. The measured shares are given in the following table.
+
+=====  ========  ==========  ============  ==================
+Layer  Width     Pair pitch  Track share   Run
+=====  ========  ==========  ============  ==================
+M6     0.640 um  8.0 um      20.2%         trial R, grid stage
+M7     1.200 um  10.0 um     27.5%         trial R, grid stage
+=====  ========  ==========  ============  ==================
+
+Up to run M the grid had 0.288 um M6 straps on a 4.32 um pitch and 0.544 um
+M7 straps on a 6.4 um pitch (21.5% and 21.9%), and sign-off measured 5.09%
+on VDD at the corridor's west edge and 4.11% on VSS at a bank macro. At the
+corridor the last VDD M5 strap began exactly where the cut rails end, so it
+had no vias to them, and over the field each feed point stood on one narrow
+M7 strap between two M6 crossings. OpenROAD's drop analysis of run M's
+final database with the grid above, fed as sign-off feeds it, gives 2.50% on
+VDD and 2.48% on VSS (5.02% and 4.05% with run M's own grid).
 
 10.2 Feed points and static drop
 --------------------------------
 
 Each feed point serves a tile of 40 x 40 um, so the L of 69,687 um2
-(section 9.1) has 42 feed points for each net. The limit on static drop is 3% per rail, which
-is 18.9 mV at 0.63 V.
+(section 9.1) has 42 feed points for each net. The limit on static drop is
+3% per rail. Sign-off measures the drop against the typical library's
+0.7 V, which makes the limit 21.0 mV, while the estimates below take the
+slow corner's 0.63 V and 18.9 mV.
 
 The bank field has the highest current density. A 256x64 macro draws 3 mW on
 702 um2, which is 4.27 uW/um2 or 6.8 uA/um2 at 0.63 V. Taken over a whole
