@@ -242,6 +242,21 @@ number 10 as caught by the new run.
    control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
    10,all,caught,test=status_rise,rtl/plt_config_rx.sv:124: u_config_rx.status_resend inverted
 
+The second draw was run again at the same commit. It passed its bars with
+two survivors, number 0 (``plt_level_builder.sv:237``, the reset of
+``done`` lost) and number 15 (``plt_weight_unit.sv:165``,
+``exponent[j] >= 6'd17`` inverted). They are the mutants that R07 numbered
+1 and 14, which ``level_builder_done`` and the ``weight_unit_*`` proofs in
+``tests/proofs`` show equivalent (sections 1 and 3). signoff's own check
+does not read those proofs, so it still lists both.
+
+.. code-block:: text
+
+   signoff run signoff/humpback_plt.toml --only mutants --seed 2 -j 2 --out /var/cache/humpback/mutants_seed2
+   PASS  mutants      2 of 2 items passed, 775 s
+           note: survivor 0 (all): rtl/plt_level_builder.sv:237: u_core_reset_sync.rst_n_out stuck at 1 in 'done <= 1'b0;', in the logic of u_level_builder.done
+           note: survivor 15 (all): rtl/plt_weight_unit.sv:165: 'exponent[j] >= 6'd17' inverted in 'next_overflowing |= (exponent[j] >= 6'd17)', in the logic of u_query_pipe.u_weight_unit.next_overflowing
+
 6. Commands and what was not run
 ================================
 

@@ -223,6 +223,129 @@ Trial R's (M6 pairs on the feed rows)  2.50%    2.47%    20.2%  27.4%
 Run M's M6, new M7 and M5              2.90%    3.03%    21.5%  27.4%
 =====================================  =======  =======  =====  =====
 
-No grid tried so far meets both the drop and the routing: trial R's meets
-the drop and costs about 420 overflows, and the third misses VSS by 0.03
-points. Neither is taken into the flow yet.
+On trial R's placement no grid tried meets both the drop and the routing:
+trial R's meets the drop and costs about 420 overflows, and the third
+misses VSS by 0.03 points. Trial S keeps trial R's grid, and with its
+narrower bank channels global routing has no overflow (section 4), so
+trial R's grid is the one on ``main``. Sign-off's own drop analysis has
+not yet run on it.
+
+4. Trial S: a bank field that ends short of the notch
+=====================================================
+
+Two reviews of bank-field revisions came before trial S (Humpback-PLT
+Design Review, section 7). The first withdrew a horizontal channel between
+the bank rows, since it only moved capacity from the strip above the field
+into the field. The second found that every net between the west arm or
+the bank field and the east half of the south arm crosses the south arm
+under the notch's west edge, where run M's last bank column blocked M2 and
+M4 over 84 um (405 overflows at x = 177.8 to 181.8 um), and expected about
+550 overflows over the macros to remain with 9 um channels.
+
+Trial S is trial R with three more changes, all on ``main`` now:
+
+- Channels of 9 um (9.018 um on the site grid) instead of 12 um, so that
+  the bank field ends at x = 170.5 um, 7.5 um short of the notch's west
+  edge, and the whole height of the south arm there is open to every
+  layer.
+- A 0.48 um gap between the B and A rows, where run Q's 16 M4 spacing
+  markers sat.
+- A tie cell for every tie load. In run M 931 of the 1,018 pins over the
+  slew limit at sign-off were loads of shared tie cells (one TIELO drove
+  324 buffers of a quantizer row), and ``repair_design`` never buffers a
+  constant net. ``repair_tie_fanout`` inserted 5,774 TIELO and 179 TIEHI
+  cells.
+
+Its floorplan check passed every rule (utilization 50.46%, chains, power
+tracks M6 20.2% and M7 27.5%), and global routing ended with no overflow:
+
+.. code-block:: text
+
+   M4             1351041        492652           36.46%             0 /  0 /  0
+   M6             1889345        271254           14.36%             0 /  0 /  0
+   Total          7968019       2128853           26.72%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1534418 um
+   before repair: setup WNS -141.8 ps, TNS -49897.1 ps (slow), hold WNS -82.9 ps (fast), 151 slew, 2 capacitance
+   after repair_design: setup WNS -141.8 ps, TNS -49805.7 ps (slow), hold WNS -82.9 ps (fast), 5 slew, 0 capacitance
+
+=============================  ==========  ==========  ==========
+Figure                         Run M       Trial R     Trial S
+=============================  ==========  ==========  ==========
+Setup WNS at placement         -1.4 ps     -1.0 ps     -16.1 ps
+Clock buffers moved off field  n/a         73          15
+Clock-pin slew over 60 ps      88          78          20
+(tree stage, placement RC)
+Setup WNS after the tree       -18.9 ps    -34.6 ps    -44.6 ps
+Global-route overflow          1,054       1,773       0
+Wire length, global route      n/a         1,716,714   1,534,418
+Setup WNS before GR repair     -264.4 ps   -397.4 ps   -141.8 ps
+Slew misses before GR repair   1,581       1,330       151
+=============================  ==========  ==========  ==========
+
+This ends the congestion attempts at global routing (R13, R15, R16 and
+trial R before it). Trial S's routing stage was started on its
+global-route database after this record was written, so its detailed
+routing, ECO and sign-off are still to come, and its placement setup
+(-16.1 ps against -1.4 ps) is not yet traced.
+
+5. Sign-off of run Q
+====================
+
+``make signoff SIGNOFF_RECORD=--record`` ran at commit ``4e28d6e`` (stage
+inputs as at ``5429ad6``) on run Q's build and took 2 hours 39 minutes,
+with trials R and S beside it at a lower priority. Make rebuilt the final
+stage and the GDS only. The project's own steps passed as in run M
+(supply feed points, floorplan and layer rules, GDS layers, scan shift,
+four-state run), and ``handoff`` failed as in run M on the wires in the
+notch. The command ended:
+
+.. code-block:: text
+
+   SIGNOFF FAIL humpback_plt (not signed off): 20 passed; failed: drc, lvs; open: routing, ir, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=============================  =======================  =======================
+Check                          Run M (R16)              Run Q
+=============================  =======================  =======================
+Setup, func SS                 -139.0 ps, 606 ends      -130.3 ps, 238 ends
+Hold, func FF                  -74.4 ps, 937 ends       -2.4 ps, 5 ends
+Slew over 320 ps, SS           1,018 pins               986 pins
+Port skew, core_clk SS         91.6 ps                  88.3 ps
+Clock-pin slew, TT             206.9 ps, 170 pins       215.6 ps, 178 pins
+IR drop VDD, VSS               5.09%, 4.11%             5.10%, 4.11%
+DRC                            pass                     fail (section 1)
+LVS                            pass                     fail (section 1)
+Power                          177.8 mW                 178.1 mW
+=============================  =======================  =======================
+
+The five hold misses left are input paths from ``pt_data`` to the level
+builder's first stage. The sign-off command's own note on the routing
+check reads ``no wire has a patch: extract_parasitics drops them, so write
+the database and the DEF before it``, which is the fault of section 1.
+``runs/signoff.csv`` now holds run Q's figures.
+
+6. Mutant survivors
+===================
+
+A run ``status_rise`` was added to the bench for survivor 10 of the third
+draw, with a stated latency bound in the Port and Register Interface,
+section 5.2, and signoff's mutant check then caught all 30 mutants of the
+third draw (R14, section 5). While it was written the interface's
+description of SLICES, ERRORS and STATUS[2] was found to differ from the
+design and was corrected (Humpback-PLT Design Review, case L6). The second
+draw, run again, passed with its two survivors proved equivalent by the
+project's proofs (R14, section 5).
+
+7. Open after this record
+=========================
+
+- Trial S's routing stage, ECO, final stage and sign-off. Its global route
+  has no overflow, so detailed routing can show whether the inner-corner
+  shorts and the ECO's rerouting of untouched nets remain.
+- The ECO reroutes about 9% of the nets it does not touch, runs as long as
+  the first route, and repairs slew on wire load models (section 1). Two
+  attempts are recorded (R16 and this record).
+- The grid: trial R's grid meets the drop in OpenROAD's analysis of run M's
+  database, but no database built with it has been through sign-off's drop
+  analysis.
+- Setup at SS (-130.3 ps on run Q), port skew and clock-pin slew, with trial
+  R's clock changes not yet judged on routed wires.
