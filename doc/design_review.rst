@@ -512,6 +512,13 @@ faults are given in the following table.
        column must face a fifth channel east of the field. Either needs a
        review of its own.
      - A global-route trial with overflow summed over the last column.
+   * - C3, result
+     - Trial S was then run with the narrower channels, together with trial
+       R's grid and clock-tree changes and a tie cell for every tie load.
+     - n/a
+     - Global routing ended with no overflow (R17, section 4), against the
+       estimate of about 550 above. Detailed routing is still to come.
+     - Trial S, global-route stage.
    * - C4
      - The specification said that buses cross the macro columns on M5 and
        M7. Those layers are vertical and carry buses north, never east.

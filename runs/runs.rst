@@ -36,6 +36,10 @@ M    ece5c64  GR repair      -109.7    -18,168                                  
 M    d07bc55  GR repair      -105.7    -19,102   -66.8      1,054                                 R16
 M    b886e9a  GDS            -139.0    -13,306   -74.4      1,054     32   166,685  25,062        R16
 P    fcff24c  global route   -369.5    -97,905   -81.0      933                                   R16
+Q    5429ad6  GDS            -130.3    -8,340    -2.3       1,054     64   170,919  25,374        R17
+R    6f21073  global route   -397.4    -168,036  -95.1      1,773                                 R17
+S    05909ca  placement      -16.1     -85.5     +10.0                     151,018                 R17
+S    05909ca  global route   -141.8    -49,897   -82.9      none                                  R17
 ===  =======  =============  ========  ========  =========  ========  ===  =======  ============  ========
 
 Run A kept SLVT in synthesis (39.1%, over the 32% limit) and was not placed.
@@ -73,6 +77,13 @@ change is the thinning of ``scripts/trials/field_straps.tcl`` with one
 strap in four kept, applied after ``pdngen``, and the outline change caps
 the box's half width and half height at 177.984 and 118.800 um (R16,
 section 5).
+Run Q is run M from its global-route database on, with the ECO in the
+routing stage's process (``5429ad6``); its GDS row is the final database of
+``make signoff`` at ``4e28d6e``, whose DRC count is detailed routing's
+after the ECO (R17, sections 1 and 5). Runs R and S are trials from the
+floorplan to global routing, in worktrees of the branches ``field-north``
+and ``field-channel``, which are now merged; their global-route rows are
+before repair (R17, sections 3 and 4).
 Run D is a cut-down copy of the clock-tree stage (the tree without repair)
 followed by global routing; its timing is after the tree.
 
