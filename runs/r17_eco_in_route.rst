@@ -282,6 +282,12 @@ Setup WNS before GR repair     -264.4 ps   -397.4 ps   -141.8 ps
 Slew misses before GR repair   1,581       1,330       151
 =============================  ==========  ==========  ==========
 
+Trial S's placement, coloured as in the README's picture, with the
+narrower bank field at the south-west and the crossbar and arbiter (green)
+east of it:
+
+.. image:: r17_trial_s_placement.png
+
 This ends the congestion attempts at global routing (R13, R15, R16 and
 trial R before it). Trial S's routing stage was started on its
 global-route database after this record was written, so its detailed
@@ -302,6 +308,8 @@ notch. The command ended:
 .. code-block:: text
 
    SIGNOFF FAIL humpback_plt (not signed off): 20 passed; failed: drc, lvs; open: routing, ir, slack, clocks, electrical, goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. image:: r17_layout.png
 
 =============================  =======================  =======================
 Check                          Run M (R16)              Run Q
