@@ -884,10 +884,11 @@ Placement follows the data flow, in the following order.
 
 Each channel carries the pins of four macros, 4 x 139 signals, north out of
 the bank field. A 9 um channel (9.018 um on the site grid) gives 250
-vertical tracks on M3 and 187 on M5, and the rest of the buses cross the
-macro columns on M5 and M7, which the macros do not block. Four abutting
+vertical tracks on M3 and 187 on M5, and the rest of the buses leave
+northwards over the macro columns on M5 and M7, which the macros do not
+block. A bus that crosses a column eastwards has M6 alone. Four abutting
 pairs of 2 x 16.74 um columns with a 9.018 um channel each make a bank field
-170.0 um wide. The field starts on the core margin of 0.5 um in x and 0.8 um
+170.0 um wide. The field starts on the core margin of 0.54 um in x and 0.8 um
 in y, so it ends at x = 170.5 um and its top is at y = 85.3 um. At the frozen
 outline the notch's west edge is at x = 178.0 um and its south edge at
 y = 118.8 um.
@@ -901,7 +902,8 @@ there (405 horizontal overflows at x = 177.8 to 181.8 um over the field in
 run M). With 9 um channels the field ends 7.5 um short of the edge, so the
 whole height of the south arm under it is open to every layer. The rows
 stand 0.48 um apart, because the A macros' lowest pins sat on the B macros'
-top edge, where run Q left 16 M4 spacing markers.
+top edge, where run Q left 16 M4 spacing markers. With this field trial S
+routed globally with no overflow (R17).
 
 The strip between the top of the bank field and the notch's south edge is
 33.5 um high. The corridor covers this strip from 10 um west of the bank
