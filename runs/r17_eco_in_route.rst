@@ -267,6 +267,7 @@ tracks M6 20.2% and M7 27.5%), and global routing ended with no overflow:
    [INFO GRT-0018] Total wirelength: 1534418 um
    before repair: setup WNS -141.8 ps, TNS -49897.1 ps (slow), hold WNS -82.9 ps (fast), 151 slew, 2 capacitance
    after repair_design: setup WNS -141.8 ps, TNS -49805.7 ps (slow), hold WNS -82.9 ps (fast), 5 slew, 0 capacitance
+   after repair: setup WNS -17.5 ps, TNS -596.5 ps (slow), hold WNS -82.9 ps (fast), 5 slew, 0 capacitance
 
 =============================  ==========  ==========  ==========
 Figure                         Run M       Trial R     Trial S
@@ -280,6 +281,8 @@ Global-route overflow          1,054       1,773       0
 Wire length, global route      n/a         1,716,714   1,534,418
 Setup WNS before GR repair     -264.4 ps   -397.4 ps   -141.8 ps
 Slew misses before GR repair   1,581       1,330       151
+Setup WNS after GR repair      -105.7 ps   -131.0 ps   -17.5 ps
+Setup TNS after GR repair      -19,102 ps  -59,377 ps  -597 ps
 =============================  ==========  ==========  ==========
 
 Trial S's placement, coloured as in the README's picture, with the
@@ -288,11 +291,12 @@ east of it:
 
 .. image:: r17_trial_s_placement.png
 
-This ends the congestion attempts at global routing (R13, R15, R16 and
-trial R before it). Trial S's routing stage was started on its
-global-route database after this record was written, so its detailed
-routing, ECO and sign-off are still to come, and its placement setup
-(-16.1 ps against -1.4 ps) is not yet traced.
+The incremental global route around the repair left no overflow either
+(``no overflowing box``). This ends the congestion attempts at global
+routing (R13, R15, R16 and trial R before it). Hold is left to the ECO, as
+in run M. Trial S's routing stage started on its global-route database at
+09:42, so its detailed routing, ECO and sign-off are still to come, and its
+placement setup (-16.1 ps against -1.4 ps) is not yet traced.
 
 5. Sign-off of run Q
 ====================
