@@ -78,6 +78,6 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It regenerates the test vectors and compares them with the committed ones, runs `signoff run signoff/humpback_plt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with the floorplan and flow checks (each also shown to fail on a damaged copy), and runs `signoff run --early` on the placed database. `.ci/run` from a fresh clone with an empty HOME and no other run on the machine passed in 2,395 s (40 minutes) for commit `5d6cddc`, whose tested content is that of this README's commit; it took 2,241 s for commit `7800250`, which failed its floorplan check (R16, section 5). Both are over the aim of 20 minutes. Synthesis (5 minutes) and global placement (about 25 minutes at eight threads) take most of it. No change that keeps every check has shortened it yet.
+It regenerates the test vectors and compares them with the committed ones, runs `signoff run signoff/humpback_plt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with the floorplan and flow checks (each also shown to fail on a damaged copy), and runs `signoff run --early` on the placed database. `.ci/run` from a fresh clone with an empty HOME passed in 2,780 s (46 minutes) for commit `a726544`, whose tested content is that of this README's commit (later commits change documents and records only), with trial S's detailed routing running beside it at a lower priority; on the idle machine it took 2,395 s for commit `5d6cddc`. Both are over the aim of 20 minutes. Synthesis (5 minutes) and global placement (about 25 minutes at eight threads) take most of it. No change that keeps every check has shortened it yet.
 
 `make signoff` (2 hours 39 minutes on run Q, after the stages) rebuilds every result (stack, synthesis, every stage, GDS), then runs the project's own checks (supply feed points, floorplan and layer rules on the final database, GDS layers, scan shift and four-state simulation on the final netlist), writes the hand-off views and runs `signoff run` on the whole configuration. `make handoff` gathers the GDS, LEF abstract, a Liberty timing model for each corner, netlist, SPEF, SDC of both modes and the stack script in `build/handoff`. Other targets: `make platform`, `make synth`, `make floorplan`, `make pdn`, `make scan`, `make global`, `make place`, `make cts`, `make grt`, `make route` (detailed routing, then the ECO's repair and a second detailed route in the same process), `make final`, `make gds`, `make check-floorplan`, `make check-layout`, `make check-scan`, `make check-xstate`, `make picture`, `make cases`. Results go to `build/`, which is never committed. The mutant proofs in `tests/proofs` run by hand (`sh tests/proofs/prove.sh`).
