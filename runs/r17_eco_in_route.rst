@@ -298,6 +298,26 @@ in run M. Trial S's routing stage started on its global-route database at
 09:42, so its detailed routing, ECO and sign-off are still to come, and its
 placement setup (-16.1 ps against -1.4 ps) is not yet traced.
 
+Trial S's routing stage (``main``'s ``flow/detail_route.tcl`` and
+``flow/eco.tcl`` at ``e46839c``, eight threads, beside CI and ``make grt``)
+ended after this record was first landed. Its first detailed route left
+no violation after six passes, and the ECO's second route none either, with
+no antenna violation:
+
+.. code-block:: text
+
+   52009 9753 7625 498 21 0
+   eco input: setup -41.5 / -3720.0 ps, hold fast -119.3 / -16721.5 ps, hold slow -115.6 ps, slew 147, cap 0
+   [INFO RSZ-0032] Inserted 196 hold buffers.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   eco result: setup -47.4 / -1411.2 ps, hold fast -67.6 / -716.5 ps, hold slow -19.0 ps, slew 179, cap 0
+   route: 0 DRC violations before the ECO, 0 after it, 0 antenna nets
+
+This is the first routed database with no violation. Hold repair stopped
+after 196 buffers of the 2,051 failing endpoints (``RSZ-0064``), against
+2,409 buffers on run Q, and this is not yet traced. The final stage and
+sign-off were not run on it.
+
 5. Sign-off of run Q
 ====================
 
@@ -350,9 +370,9 @@ project's proofs (R14, section 5).
 7. Open after this record
 =========================
 
-- Trial S's routing stage, ECO, final stage and sign-off. Its global route
-  has no overflow, so detailed routing can show whether the inner-corner
-  shorts and the ECO's rerouting of untouched nets remain.
+- Trial S's final stage and sign-off. Its routing stage ended with no
+  violation, but its ECO left hold at -67.6 ps (RSZ-0064 after 196
+  buffers) and setup at -47.4 ps.
 - The ECO reroutes about 9% of the nets it does not touch, runs as long as
   the first route, and repairs slew on wire load models (section 1). Two
   attempts are recorded (R16 and this record).

@@ -35,7 +35,7 @@ The figures come from run Q (`runs/runs.rst`, R17) unless a row names another ru
 | Pins by interface side, notch and corridor empty of cells, macros, scan flops, chains, layers M2 to M7 | floorplan rules | all pass on the final database (`make check-layout`) | Q |
 | GDS layers | no shape on V7, M8, V8, M9 | none (`scripts/check_gds_layers.py`, which fails on a planted M8 box) | Q |
 | Global routing | no overflow | none on trial S, with setup -17.5 ps at SS after the stage's repair; 1,054 on run M's placement, which run Q kept | S, M, R17 |
-| Detailed routing | no violation | 64 left after the ECO's 21 passes (48 where four nets cross the notch's obstruction at the inner corner, 16 M4 spacing where the A macros sit on the B macros); trial S, with a row gap and no overflow, not yet routed | Q, R17 |
+| Detailed routing | no violation | 64 left after the ECO's 21 passes (48 where four nets cross the notch's obstruction at the inner corner, 16 M4 spacing where the A macros sit on the B macros); trial S: none after its first route and none after its ECO, with no antenna violation | Q, S, R17 |
 | Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 caught | pass; survivors of all three draws answered (R14) | Q, R14 |
 | Scan shift through every chain | all chains | passes on the final database (23,019 flops, five chains) | Q |
 | No control output unknown after reset | four-state run | passes on the final netlist | Q |
@@ -60,7 +60,7 @@ Lock, size, bench, structure, design, coverage, equiv, mutants, crossings, grid,
 Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); the bit-exact reference model and its studies (`model/`, `runs/model/`); the RTL (`rtl/`), frozen; the testbench (`tb/`), with coverage and mutants passing and every mutant survivor answered by a test or a proof (R14); constraints for `func` and `shift` (`constraints/`); the seven-metal stack set-up (`flow/stack/make_stack.tcl`); the flow stages from synthesis to GDS with the ECO in the routing stage, and the hand-off views (`flow/`, `make handoff`); the floorplan, scan-shift and four-state checks; the crossing, structure, equivalence, placement, grid, macro, power and constraint checks of sign-off; global routing without overflow (trial S).
 
 Open (misses stand in `signoff/pending`, with run Q's figures):
-- A full run of `main`'s flow. Trial S holds the goal's outline, the chain-end fix, a tie cell for every tie load, trial R's grid and clock-tree changes and 9 um bank channels, and routes globally with no overflow; its detailed routing, ECO and sign-off are still to come (R17, section 4).
+- A full run of `main`'s flow. Trial S holds the goal's outline, the chain-end fix, a tie cell for every tie load, trial R's grid and clock-tree changes and 9 um bank channels. It routes globally with no overflow and in detail with no violation, before and after its ECO, but the ECO left hold at -67.6 ps and setup at -47.4 ps, and its final stage and sign-off are still to come (R17, section 4).
 - The ECO, two attempts (R16, R17). In the routing stage's process it completes and mends hold, but it reroutes about 9% of the nets it does not touch (14,487 of 162,500), takes as long as the first route, and repairs slew on wire load models. Its last extraction broke run Q's GDS; commit `c1de92c` writes the database first.
 - Timing. Setup -130.3 ps at SS on run Q, on a control path from the close unit to slice control's `slice_active`. Trial S reads -141.8 ps before and -17.5 ps after the repair at global routing (run M: -264.4 and -105.7 ps).
 - Clock tree. Port-register skew 88.3 ps and clock-pin slew 215.6 ps at TT on run Q's tree. Trial R's tree changes (buffers off the bank field, an early-fed tap for the output buffer, bank clock spines) cut the pins over 60 ps on placement estimates from 88 to 20 in trial S, and are not yet judged on routed wires.
