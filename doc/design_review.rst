@@ -460,9 +460,11 @@ any run was built on it. Its faults are given in the following table.
        table and section 10.2 give run C's box and L (69,687 um2), not the
        frozen 63,433.5 um2.
      - Minor
-     - The table is introduced as run C's and stays. Section 10.2 still
-       takes run C's L and is open.
-     - Floorplan log.
+     - The table of section 9.1 now gives the frozen outline, and section
+       10.2 takes its L (63,433.5 um2), with the feed points and strap
+       fractions of the present grid.
+     - Floorplan log; section 10.2's tile count from the supply feed
+       point file of run T.
 
 7. Reviews of the bank channel revisions
 ========================================

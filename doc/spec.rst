@@ -834,28 +834,27 @@ box.
 * Notch: W / 2 by H / 2, at the northeast corner
 * South arm: W by H / 2, and the west arm above it W / 2 by H / 2
 
-For the second synthesis (run C) the formula alone gives L = 69,804 um2.
 The flow rounds the half width of the box to the 0.432 um grid of sites and
-M5 tracks and the half height to the 0.270 um row grid, and the L then holds
-69,687 um2 at a utilization of 50.08%. The values in the following table are
-the flow's, after that rounding. The outline is frozen with the RTL: where
-a later netlist's area gives a larger box by the formula, the flow holds
-the frozen box of section 8 and the utilization rises (50.07% for the
-netlist after the enable change), within the floorplan check's 49 to 51%.
+M5 tracks and the half height to the 0.270 um row grid. The outline is
+frozen with the RTL. At freeze the netlist gave the box of section 8, and
+where a later netlist's area gives a larger box by the formula, the flow
+holds the frozen box and the utilization rises (50.07% for the netlist after
+the enable change), within the floorplan check's 49 to 51%. The frozen
+outline is given in the following table.
 
 ===========================  ===============================
 Quantity                     Value
 ===========================  ===============================
-Standard-cell area C         22,402 um2
-Macro area M                 12,500 um2
-Area of the L                69,687 um2
-Area of the box              92,916 um2
-Box width W                  373.248 um
-Box height H                 248.940 um
-Notch                        186.624 x 124.470 um
-South arm                    373.248 x 124.470 um
-West arm, above it           186.624 x 124.470 um
-Utilization                  50.08%
+Standard-cell area C         19,220.6 um2 (at freeze)
+Macro area M                 12,499.9 um2
+Area of the L                63,433.5 um2
+Area of the box              84,578.0 um2
+Box width W                  355.968 um
+Box height H                 237.600 um
+Notch                        177.984 x 118.800 um
+South arm                    355.968 x 118.800 um
+West arm, above it           177.984 x 118.800 um
+Utilization                  50.01% at freeze, 50.07% after the enable change
 ===========================  ===============================
 
 9.2 Placement
@@ -912,27 +911,32 @@ x = 160.5 to 188.0 um and y = 85.3 to 118.8 um. The rest of the strip, west
 of the corridor, is open to cells.
 
 The datapath cannot therefore sit in the joint, directly north of the bank
-field. In the placement of run C the query pipeline spreads over the west
-arm, including the strip west of the corridor, and over the east half of the
-south arm, with about half of its cell area in each. The densities of the
-regions are given in the following table. They are taken from the placed
-database of run C, which holds 25,117 um2 of cells after placement and
-repair, and each density is the cell area over the region's area less its
-macros.
+field. In the placed database of run T, whose placement is trial S's, the
+query pipeline holds 18,339 um2 of the 21,615 um2 of cells. It spreads over
+the west arm, including the strip west of the corridor, with 53% of its
+cell area, and over the south arm east of the bank field and corridor, with
+47%. The densities of the regions are given in the following table. They
+are taken from the same database. Each density is the cell area over the
+region's area less its macros, the regions are bounded by the outline, and
+a cell that crosses the edge of a region is counted by its overlap. The
+cell areas exclude the taps and end caps (256 um2 in all).
 
-================================================  ==========  ===========  =======
-Region                                            Area (um2)  Cells (um2)  Density
-================================================  ==========  ===========  =======
-West arm, less the directory macros               22,527      9,894        43.9%
-Strip west of the corridor                        6,845       3,305        48.3%
-Corridor                                          952         0            0%
-South arm east of the bank field and corridor     22,609      11,835       52.3%
-Bank field, less the banks                        4,254       83           2.0%
-================================================  ==========  ===========  =======
+======================================================================  ==========  ===========  =======
+Region                                                                  Area (um2)  Cells (um2)  Density
+======================================================================  ==========  ===========  =======
+West arm, less the directory macros                                     20,442      9,084        44.4%
+Strip west of the corridor                                              5,378       2,530        47.0%
+Corridor                                                                920         0            0%
+South arm east of the bank field and corridor, less the output buffers  20,885      9,967        47.7%
+Bank field, less the banks                                              3,308       35           1.1%
+Bank channels, within the bank field                                    3,047       35           1.1%
+L, less all macros                                                      50,934      21,615       42.4%
+======================================================================  ==========  ===========  =======
 
-Global placement did not reach its routability target and reverted at an
-overflow of 0.19. The spread of the query pipeline over both arms is the
-first thing to address before routing.
+Global placement of run T did not reach its routability target. It kept
+the iteration with the lowest routing congestion (1.063, at a target
+density of 0.606), and after a divergence in its last timing-driven
+iterations it reverted to a snapshot at a density overflow of 0.175.
 
 9.3 Pins
 --------
@@ -996,50 +1000,60 @@ VDD and 2.48% on VSS (5.02% and 4.05% with run M's own grid).
 10.2 Feed points and static drop
 --------------------------------
 
-Each feed point serves a tile of 40 x 40 um, so the L of 69,687 um2
-(section 9.1) has 42 feed points for each net. The limit on static drop is
-3% per rail. Sign-off measures the drop against the typical library's
-0.7 V, which makes the limit 21.0 mV, while the estimates below take the
-slow corner's 0.63 V and 18.9 mV.
+Each feed point serves a tile of 40 x 40 um. The grid script places the
+points at x and y = 20 um and every 40 um beyond, each moved onto the
+nearest M7 strap of its net. The south arm has three rows of nine points and
+the west arm three rows of five, where the fifth stands on the net's last
+strap before the notch. Each net therefore has 42 feed points. The L of the
+frozen outline (section 8) is 63,434 um2, or 39.6 tiles, because the outline
+cuts the tiles of the last column and row of each arm. The limit on static
+drop is 3% per rail. Sign-off measures the drop against the typical
+library's 0.7 V, which makes the limit 21.0 mV, while the estimates below
+take the slow corner's 0.63 V and 18.9 mV.
 
 The bank field has the highest current density. A 256x64 macro draws 3 mW on
 702 um2, which is 4.27 uW/um2 or 6.8 uA/um2 at 0.63 V. Taken over a whole
-tile this bounds the current of a feed point there at 10.9 mA, and with the
-channels counted at the density of the cells it is about 8.9 mA. The M6 and
-M7 straps act as a sheet whose resistance in each direction is the kit's
-layer resistance (0.380 ohm/square on M6 and 0.401 on M7) over the metal
-fraction of one net. The figures are given in the following table.
+tile this bounds the current of a feed point there at 10.9 mA. The columns
+take 79% of the field's width and the channels 21%. Run Q's sign-off power
+less the macros, 122 mW over the L less its macros, gives the cells a mean
+of 2.4 uW/um2, and with the channels counted at that density the current of
+a feed point over the field is about 9.8 mA. The M6 and M7 straps act as a
+sheet whose resistance in each direction is the kit's layer resistance
+(0.380 ohm/square on M6 and 0.401 on M7) over the metal fraction of one net.
+Each net has one 0.640 um M6 strap in every 8 um and one 1.200 um M7 strap
+in every 10 um. The figures are given in the following table.
 
 ======  =====================  =================
 Layer   Metal fraction, a net  Sheet resistance
 ======  =====================  =================
-M6      10.7%                  3.56 ohm/square
+M6      8.0%                   4.75 ohm/square
 M7      12.0%                  3.34 ohm/square
-Mesh    geometric mean         3.45 ohm/square
+Mesh    geometric mean         3.98 ohm/square
 ======  =====================  =================
 
 For point feeds 4 um across on a 40 um square pitch, a resistive-sheet
 solution puts the largest drop in a tile at 0.33 I Rs. With the bound of
-10.9 mA the mesh drop is 0.33 x 10.9 mA x 3.45 ohm = 12.3 mV. The share of
+10.9 mA the mesh drop is 0.33 x 10.9 mA x 3.98 ohm = 14.3 mV. The share of
 the rail budget is given in the following table.
 
 =================================  ==============
 Part                               Planned drop
 =================================  ==============
-M7 and M6 mesh                     12.3 mV
+M7 and M6 mesh                     14.3 mV
 M5 straps, vias, M1 and M2 rails   3.0 mV
-Margin                             3.6 mV
+Margin                             1.6 mV
 Total, 3% of 0.63 V                18.9 mV
 =================================  ==============
 
 The mesh drop scales with the inverse of the metal fraction. With straps of
 0.288 um every 4.32 um on M6 and 0.544 um every 6.4 um on M7 (6.7% and 8.5%)
-the same tile would drop 18.5 mV in the mesh alone, so the straps are made
-as wide as the track limit allows. These figures are estimates from typical
-macro power and assume that no cell region draws more than the bank field.
-The sign-off drop analysis on the routed database decides, and the
-power-track share on M6 and M7 is measured on the routed database by a
-project script.
+the mesh would be 5.19 ohm/square and the same tile would drop 18.7 mV in
+the mesh alone. The M6 straps take no more tracks over the bank field than
+those did (section 10.1), and the M7 straps are as wide as the track limit
+allows. These figures are estimates from typical macro power and assume that
+no cell region draws more than the bank field. The sign-off drop analysis on
+the routed database decides, and the power-track share on M6 and M7 is
+measured on the routed database by a project script.
 
 11. Sign-off targets
 ====================

@@ -9,6 +9,25 @@ source flow/load.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Net names of the tree stage's own repeaters
+# ----------------------------------------------------------------------------
+# The tree stage gives the bank clock spines and the output buffer's tap and
+# feed repeaters the same name for the cell and for the net it drives. In
+# SPEF a node of net N is written N:k, which a reader takes for pin k of cell
+# N: on trial S's routed database, reading the extracted SPEF dropped 1,001
+# nodes of these eight clock nets (STA-1652), and with the nets renamed the
+# setup slack read -29.6 ps instead of -41.5 ps (R18). The nets get a suffix
+# before anything is extracted.
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[regexp {^(bank_clk_spine_[0-9]+|output_clk_tap|output_clk_feed_[0-9]+)$} $name]
+            && [$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        puts "net $name renamed ${name}_net"
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 # M1 carries only the cells' own pins and rails, and nothing may be drawn

@@ -78,6 +78,14 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 5 -skip_last_gasp
 repair_timing -hold -hold_margin 10
 
+# A round of hold repair can stop with endpoints left (RSZ-0064). On trial
+# S's routed database the first round stopped at -68.0 ps and a second one,
+# started from what the first left, ended at +10.0 ps with setup unchanged
+# (R18).
+for {set round 2} {$round <= 3 && [sta::worst_slack -min -corner fast] < 0} {incr round} {
+    repair_timing -hold -hold_margin 10
+}
+
 # ----------------------------------------------------------------------------
 # Legalization of the new and resized cells
 # ----------------------------------------------------------------------------
