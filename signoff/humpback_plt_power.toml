@@ -2,90 +2,90 @@
 
 [power.sources]
 VDD = [
-    ["M7", 18.140, 20.000],
-    ["M7", 62.940, 20.000],
-    ["M7", 101.340, 20.000],
-    ["M7", 139.740, 20.000],
-    ["M7", 178.140, 20.000],
-    ["M7", 222.940, 20.000],
-    ["M7", 261.340, 20.000],
-    ["M7", 299.740, 20.000],
-    ["M7", 338.140, 20.000],
-    ["M7", 18.140, 60.000],
-    ["M7", 62.940, 60.000],
-    ["M7", 101.340, 60.000],
-    ["M7", 139.740, 60.000],
-    ["M7", 178.140, 60.000],
-    ["M7", 222.940, 60.000],
-    ["M7", 261.340, 60.000],
-    ["M7", 299.740, 60.000],
-    ["M7", 338.140, 60.000],
-    ["M7", 18.140, 100.000],
-    ["M7", 62.940, 100.000],
-    ["M7", 101.340, 100.000],
-    ["M7", 139.740, 100.000],
-    ["M7", 178.140, 100.000],
-    ["M7", 222.940, 100.000],
-    ["M7", 261.340, 100.000],
-    ["M7", 299.740, 100.000],
-    ["M7", 338.140, 100.000],
-    ["M7", 18.140, 140.000],
-    ["M7", 62.940, 140.000],
-    ["M7", 101.340, 140.000],
-    ["M7", 139.740, 140.000],
-    ["M7", 171.740, 140.000],
-    ["M7", 18.140, 180.000],
-    ["M7", 62.940, 180.000],
-    ["M7", 101.340, 180.000],
-    ["M7", 139.740, 180.000],
-    ["M7", 171.740, 180.000],
-    ["M7", 18.140, 220.000],
-    ["M7", 62.940, 220.000],
-    ["M7", 101.340, 220.000],
-    ["M7", 139.740, 220.000],
-    ["M7", 171.740, 220.000]
+    ["M7", 17.140, 20.000],
+    ["M7", 57.140, 20.000],
+    ["M7", 97.140, 20.000],
+    ["M7", 137.140, 20.000],
+    ["M7", 177.140, 20.000],
+    ["M7", 217.140, 20.000],
+    ["M7", 257.140, 20.000],
+    ["M7", 297.140, 20.000],
+    ["M7", 337.140, 20.000],
+    ["M7", 17.140, 60.000],
+    ["M7", 57.140, 60.000],
+    ["M7", 97.140, 60.000],
+    ["M7", 137.140, 60.000],
+    ["M7", 177.140, 60.000],
+    ["M7", 217.140, 60.000],
+    ["M7", 257.140, 60.000],
+    ["M7", 297.140, 60.000],
+    ["M7", 337.140, 60.000],
+    ["M7", 17.140, 100.000],
+    ["M7", 57.140, 100.000],
+    ["M7", 97.140, 100.000],
+    ["M7", 137.140, 100.000],
+    ["M7", 177.140, 100.000],
+    ["M7", 217.140, 100.000],
+    ["M7", 257.140, 100.000],
+    ["M7", 297.140, 100.000],
+    ["M7", 337.140, 100.000],
+    ["M7", 17.140, 140.000],
+    ["M7", 57.140, 140.000],
+    ["M7", 97.140, 140.000],
+    ["M7", 137.140, 140.000],
+    ["M7", 177.140, 140.000],
+    ["M7", 17.140, 180.000],
+    ["M7", 57.140, 180.000],
+    ["M7", 97.140, 180.000],
+    ["M7", 137.140, 180.000],
+    ["M7", 177.140, 180.000],
+    ["M7", 17.140, 220.000],
+    ["M7", 57.140, 220.000],
+    ["M7", 97.140, 220.000],
+    ["M7", 137.140, 220.000],
+    ["M7", 177.140, 220.000]
 ]
 VSS = [
-    ["M7", 21.340, 20.000],
-    ["M7", 59.740, 20.000],
-    ["M7", 98.140, 20.000],
-    ["M7", 142.940, 20.000],
-    ["M7", 181.340, 20.000],
-    ["M7", 219.740, 20.000],
-    ["M7", 258.140, 20.000],
-    ["M7", 302.940, 20.000],
-    ["M7", 341.340, 20.000],
-    ["M7", 21.340, 60.000],
-    ["M7", 59.740, 60.000],
-    ["M7", 98.140, 60.000],
-    ["M7", 142.940, 60.000],
-    ["M7", 181.340, 60.000],
-    ["M7", 219.740, 60.000],
-    ["M7", 258.140, 60.000],
-    ["M7", 302.940, 60.000],
-    ["M7", 341.340, 60.000],
-    ["M7", 21.340, 100.000],
-    ["M7", 59.740, 100.000],
-    ["M7", 98.140, 100.000],
-    ["M7", 142.940, 100.000],
-    ["M7", 181.340, 100.000],
-    ["M7", 219.740, 100.000],
-    ["M7", 258.140, 100.000],
-    ["M7", 302.940, 100.000],
-    ["M7", 341.340, 100.000],
-    ["M7", 21.340, 140.000],
-    ["M7", 59.740, 140.000],
-    ["M7", 98.140, 140.000],
-    ["M7", 142.940, 140.000],
-    ["M7", 174.940, 140.000],
-    ["M7", 21.340, 180.000],
-    ["M7", 59.740, 180.000],
-    ["M7", 98.140, 180.000],
-    ["M7", 142.940, 180.000],
-    ["M7", 174.940, 180.000],
-    ["M7", 21.340, 220.000],
-    ["M7", 59.740, 220.000],
-    ["M7", 98.140, 220.000],
-    ["M7", 142.940, 220.000],
-    ["M7", 174.940, 220.000]
+    ["M7", 22.140, 20.000],
+    ["M7", 62.140, 20.000],
+    ["M7", 102.140, 20.000],
+    ["M7", 142.140, 20.000],
+    ["M7", 182.140, 20.000],
+    ["M7", 222.140, 20.000],
+    ["M7", 262.140, 20.000],
+    ["M7", 302.140, 20.000],
+    ["M7", 342.140, 20.000],
+    ["M7", 22.140, 60.000],
+    ["M7", 62.140, 60.000],
+    ["M7", 102.140, 60.000],
+    ["M7", 142.140, 60.000],
+    ["M7", 182.140, 60.000],
+    ["M7", 222.140, 60.000],
+    ["M7", 262.140, 60.000],
+    ["M7", 302.140, 60.000],
+    ["M7", 342.140, 60.000],
+    ["M7", 22.140, 100.000],
+    ["M7", 62.140, 100.000],
+    ["M7", 102.140, 100.000],
+    ["M7", 142.140, 100.000],
+    ["M7", 182.140, 100.000],
+    ["M7", 222.140, 100.000],
+    ["M7", 262.140, 100.000],
+    ["M7", 302.140, 100.000],
+    ["M7", 342.140, 100.000],
+    ["M7", 22.140, 140.000],
+    ["M7", 62.140, 140.000],
+    ["M7", 102.140, 140.000],
+    ["M7", 142.140, 140.000],
+    ["M7", 172.140, 140.000],
+    ["M7", 22.140, 180.000],
+    ["M7", 62.140, 180.000],
+    ["M7", 102.140, 180.000],
+    ["M7", 142.140, 180.000],
+    ["M7", 172.140, 180.000],
+    ["M7", 22.140, 220.000],
+    ["M7", 62.140, 220.000],
+    ["M7", 102.140, 220.000],
+    ["M7", 142.140, 220.000],
+    ["M7", 172.140, 220.000]
 ]
