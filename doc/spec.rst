@@ -966,7 +966,7 @@ M1     horizontal   0.018 um  0.54 um     rails          n/a
 M2     horizontal   0.018 um  0.54 um     rails          n/a
 M5     vertical     0.120 um  5.4 um      n/a            n/a
 M6     horizontal   0.576 um  5.4 um      23.5 of 84.4   27.8%
-M7     vertical     1.200 um  10.0 um     43.0 of 156.3  27.5%
+M7     vertical     0.544 um  5.0 um      22.5 of 78.1   28.8%
 =====  ===========  ========  ==========  =============  ============
 
 The limit is 30% on each of M6 and M7, which leaves about two points for the
@@ -976,7 +976,7 @@ over the bank field than the runs up to M did, because M6 is the only
 horizontal layer over the banks. Its straps are 0.640 um wide with a
 0.128 um gap inside a pair, on an 8 um pair pitch, placed so that a pair
 crosses every feed row (y = 20 um and every 40 um above it) and each feed
-point sits on an M6 and M7 crossing. M7 follows the table. The M5 pattern is
+point sits on an M6 and M7 crossing. The M5 pattern is
 shifted so that a pair lands on the ends of the rails at the corridor's west
 edge, where the rows are cut. The macros connect from their M4 supply bars
 to M5. The measured shares are given in the following table.
@@ -986,7 +986,13 @@ Layer  Width     Pair pitch  Track share   Run
 =====  ========  ==========  ============  ==================
 M6     0.640 um  8.0 um      20.2%         trial R, grid stage
 M7     1.200 um  10.0 um     27.5%         trial R, grid stage
+M7     0.544 um  5.0 um      28.9%         grid stage of the present flow
 =====  ========  ==========  ============  ==================
+
+The deck allows M7 no wider than 640 nm (M7.W.2), and the kit's width table
+for M7 ends at 0.544 um. Run T's 1.200 um M7 straps broke that rule 71
+times at sign-off, so the grid now has a 0.544 um M7 strap of each net
+every 5 um. This grid has not yet been routed or signed off.
 
 Up to run M the grid had 0.288 um M6 straps on a 4.32 um pitch and 0.544 um
 M7 straps on a 6.4 um pitch (21.5% and 21.9%), and sign-off measured 5.09%
@@ -1020,28 +1026,28 @@ of 2.4 uW/um2, and with the channels counted at that density the current of
 a feed point over the field is about 9.8 mA. The M6 and M7 straps act as a
 sheet whose resistance in each direction is the kit's layer resistance
 (0.380 ohm/square on M6 and 0.401 on M7) over the metal fraction of one net.
-Each net has one 0.640 um M6 strap in every 8 um and one 1.200 um M7 strap
-in every 10 um. The figures are given in the following table.
+Each net has one 0.640 um M6 strap in every 8 um and one 0.544 um M7 strap
+in every 5 um. The figures are given in the following table.
 
 ======  =====================  =================
 Layer   Metal fraction, a net  Sheet resistance
 ======  =====================  =================
 M6      8.0%                   4.75 ohm/square
-M7      12.0%                  3.34 ohm/square
-Mesh    geometric mean         3.98 ohm/square
+M7      10.9%                  3.69 ohm/square
+Mesh    geometric mean         4.18 ohm/square
 ======  =====================  =================
 
 For point feeds 4 um across on a 40 um square pitch, a resistive-sheet
 solution puts the largest drop in a tile at 0.33 I Rs. With the bound of
-10.9 mA the mesh drop is 0.33 x 10.9 mA x 3.98 ohm = 14.3 mV. The share of
+10.9 mA the mesh drop is 0.33 x 10.9 mA x 4.18 ohm = 15.1 mV. The share of
 the rail budget is given in the following table.
 
 =================================  ==============
 Part                               Planned drop
 =================================  ==============
-M7 and M6 mesh                     14.3 mV
+M7 and M6 mesh                     15.1 mV
 M5 straps, vias, M1 and M2 rails   3.0 mV
-Margin                             1.6 mV
+Margin                             0.8 mV
 Total, 3% of 0.63 V                18.9 mV
 =================================  ==============
 
@@ -1049,8 +1055,8 @@ The mesh drop scales with the inverse of the metal fraction. With straps of
 0.288 um every 4.32 um on M6 and 0.544 um every 6.4 um on M7 (6.7% and 8.5%)
 the mesh would be 5.19 ohm/square and the same tile would drop 18.7 mV in
 the mesh alone. The M6 straps take no more tracks over the bank field than
-those did (section 10.1), and the M7 straps are as wide as the track limit
-allows. These figures are estimates from typical macro power and assume that
+those did (section 10.1), and the M7 straps are as wide as the kit's
+width table allows. These figures are estimates from typical macro power and assume that
 no cell region draws more than the bank field. The sign-off drop analysis on
 the routed database decides, and the power-track share on M6 and M7 is
 measured on the routed database by a project script.

@@ -63,7 +63,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_gap -pitch $m6_pitch -offset $m6_offset
-add_pdn_stripe -grid core -layer M7 -width 1.200 -spacing 3.800 -pitch 10.0 -offset 1.600
+# The deck allows M7 no wider than 640 nm (M7.W.2, 71 markers on run T's
+# 1.2 um straps) and the LEF's width table stops at 0.544 um, so each net
+# has a 0.544 um strap every 5 um in place of 1.2 um every 10 um (28.9% of
+# the M7 tracks at the grid stage).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 1.600
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
