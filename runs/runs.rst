@@ -40,6 +40,8 @@ Q    5429ad6  GDS            -130.3    -8,340    -2.3       1,054     64   170,9
 R    6f21073  global route   -397.4    -168,036  -95.1      1,773                                 R17
 S    05909ca  placement      -16.1     -85.5     +10.0                     151,018                 R17
 S    05909ca  global route   -141.8    -49,897   -82.9      none                                  R17
+T    a33ef4f  GR repair      -17.5     -597      -82.9      none                                  R18
+T    ec8be01  GDS            -50.5     -1,700    +1.9       none      0    174,314  25,127        R18
 ===  =======  =============  ========  ========  =========  ========  ===  =======  ============  ========
 
 Run A kept SLVT in synthesis (39.1%, over the 32% limit) and was not placed.
@@ -84,6 +86,10 @@ after the ECO (R17, sections 1 and 5). Runs R and S are trials from the
 floorplan to global routing, in worktrees of the branches ``field-north``
 and ``field-channel``, which are now merged; their global-route rows are
 before repair (R17, sections 3 and 4).
+Run T is the present flow through every stage and ``make signoff`` with
+``--record``. Its stages up to the tree are trial S's, held by make's
+content stamps; its global-route row is after the stage's repair, and its
+GDS row is the routing stage's figures after the ECO (R18).
 Run D is a cut-down copy of the clock-tree stage (the tree without repair)
 followed by global routing; its timing is after the tree.
 
