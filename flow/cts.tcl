@@ -87,6 +87,16 @@ set cells_tree [llength [$block getInsts]]
 # clock pins over 60 ps at TT were on 17 such leaf nets). A buffer in the
 # field whose loads all lie outside it moves to their centre, as long as
 # that centre lies outside the field too, leaves first, until none moves.
+#
+# In run T one buffer in the field (clkbuf_5_18__f_core_clk_regs) fed leaf
+# buffers 30 to 37 um north of it and two 24 um east, so its centre lay in
+# the field and it stayed; a dummy load of the builder's (clkload100) in the
+# field also kept it there. Both worst setup paths and the port-register
+# skew miss of run T were captured on that branch, 82 ps late. Dummy loads
+# (clkload*) therefore do not count and are removed with the move, and where
+# the loads lie on more than one side of the field, the buffer is copied:
+# each side's loads get a copy of the same cell at their centre, fed from
+# the buffer's own input net, so the branch keeps its depth.
 set field_box {}
 foreach inst [$block getInsts] {
     if {[string match u_bank_field/u_bank_*/u_macro [$inst getName]]} {
@@ -102,7 +112,25 @@ foreach inst [$block getInsts] {
 }
 lassign $field_box field_x0 field_y0 field_x1 field_y1
 
-set field_moves 0
+set field_moves  0
+set field_splits 0
+set field_loads_removed 0
+set split_master_index 0
+proc field_side {x y x0 y0 x1 y1} {
+    # The side of the field box that a point outside it lies beyond the
+    # furthest, or "" inside the box.
+    set excess [dict create west [expr {$x0 - $x}] east [expr {$x - $x1}] \
+        south [expr {$y0 - $y}] north [expr {$y - $y1}]]
+    set best ""
+    set best_excess 0
+    dict for {side value} $excess {
+        if {$value > $best_excess} {
+            set best $side
+            set best_excess $value
+        }
+    }
+    return $best
+}
 while {1} {
     set moved 0
     foreach net [$block getNets] {
@@ -111,11 +139,14 @@ while {1} {
         }
         set driver NULL
         set loads {}
+        set dummies {}
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
+            } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+                lappend dummies [$iterm getInst]
             } else {
-                lappend loads [$iterm getInst]
+                lappend loads $iterm
             }
         }
         if {$driver eq "NULL" || [llength $loads] == 0 || ![string match BUF* [[$driver getMaster] getName]]} {
@@ -125,27 +156,61 @@ while {1} {
         if {$x < $field_x0 || $x > $field_x1 || $y < $field_y0 || $y > $field_y1} {
             continue
         }
-        set sum_x 0.0
-        set sum_y 0.0
+        set groups [dict create]
         set outside 1
-        foreach inst $loads {
-            lassign [$inst getLocation] load_x load_y
-            if {$load_x >= $field_x0 && $load_x <= $field_x1 && $load_y >= $field_y0 && $load_y <= $field_y1} {
+        foreach iterm $loads {
+            lassign [[$iterm getInst] getLocation] load_x load_y
+            set side [field_side $load_x $load_y $field_x0 $field_y0 $field_x1 $field_y1]
+            if {$side eq ""} {
                 set outside 0
                 break
             }
-            set sum_x [expr {$sum_x + $load_x}]
-            set sum_y [expr {$sum_y + $load_y}]
+            dict lappend groups $side $iterm
         }
         if {!$outside} {
             continue
         }
-        set centre_x [expr {round($sum_x / [llength $loads])}]
-        set centre_y [expr {round($sum_y / [llength $loads])}]
-        if {$centre_x >= $field_x0 && $centre_x <= $field_x1 && $centre_y >= $field_y0 && $centre_y <= $field_y1} {
-            continue
+        foreach dummy $dummies {
+            odb::dbInst_destroy $dummy
+            incr field_loads_removed
         }
-        $driver setLocation $centre_x $centre_y
+        # The largest group keeps the buffer; each other group gets a copy.
+        set sides [lsort -decreasing -command [list apply {{groups a b} {
+            expr {[llength [dict get $groups $a]] - [llength [dict get $groups $b]]}
+        }} $groups] [dict keys $groups]]
+        set input_net [[$driver findITerm A] getNet]
+        set first 1
+        foreach side $sides {
+            set members [dict get $groups $side]
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $members {
+                lassign [[$iterm getInst] getLocation] load_x load_y
+                set sum_x [expr {$sum_x + $load_x}]
+                set sum_y [expr {$sum_y + $load_y}]
+            }
+            set centre_x [expr {round($sum_x / [llength $members])}]
+            set centre_y [expr {round($sum_y / [llength $members])}]
+            if {$first} {
+                $driver setLocation $centre_x $centre_y
+                set first 0
+                continue
+            }
+            set copy     [odb::dbInst_create $block [$driver getMaster] clk_field_split_$split_master_index]
+            set copy_net [odb::dbNet_create $block clk_field_split_${split_master_index}_net]
+            $copy_net setSigType CLOCK
+            [$copy findITerm A] connect $input_net
+            [$copy findITerm Y] connect $copy_net
+            foreach iterm $members {
+                $iterm disconnect
+                $iterm connect $copy_net
+            }
+            $copy setLocation $centre_x $centre_y
+            $copy setPlacementStatus PLACED
+            puts "clock buffer [$driver getName] copied for its $side loads: [$copy getName], [llength $members] loads"
+            incr split_master_index
+            incr field_splits
+        }
         incr moved
     }
     incr field_moves $moved
@@ -153,7 +218,7 @@ while {1} {
         break
     }
 }
-puts "clock buffers moved off the bank field: $field_moves"
+puts "clock buffers moved off the bank field: $field_moves, copies for split loads: $field_splits, dummy loads removed: $field_loads_removed"
 
 # ----------------------------------------------------------------------------
 # Output buffer tap

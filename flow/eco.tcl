@@ -71,8 +71,14 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Only the routed nets have extracted parasitics, so repair times the nets it
 # makes by wire load models (EST-0027). The final stage extracts them all.
+# As at placement and global routing, nets are held to 40 loads and
+# scan_mode is released for the electrical repair (run T: 146 slew misses
+# on the scan_en and scan_mode nets, R18).
 global_route -start_incremental
+set_max_fanout 40 [current_design]
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 # Setup repair over every violating endpoint had not finished a pass in 17
 # minutes on this design, so it takes the worst 5% of them.
 repair_timing -setup -setup_margin 5 -repair_tns 5 -skip_last_gasp

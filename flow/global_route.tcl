@@ -211,7 +211,16 @@ report_figures "before repair"
 # through the congested field (GlobalRouter::updateDirtyRoutes under
 # insert_buffer), and the first pass had not ended after twelve minutes.
 
+# As at placement, nets are held to 40 loads and scan_mode is released for the electrical
+# repair. In run T, 144 clock-gate SE pins failed sign-off's 320 ps slew
+# limit at SS on scan_en nets of up to 140 loads driven by BUFx24 (386 ps),
+# which every repair had sized by estimated wires rather than split, and two
+# pins on scan_mode, which case analysis holds constant in the flow, so
+# repair never saw them (464 ps).
+set_max_fanout 40 [current_design]
+unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
 global_route -start_incremental
 detailed_placement -max_displacement {150 150}
 global_route -end_incremental -allow_congestion

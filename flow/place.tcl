@@ -20,9 +20,18 @@ unset_case_analysis [get_ports scan_en]
 # ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
+# Nets are held to 40 loads and scan_mode is released for the electrical
+# repair. In run T, 144 clock-gate SE pins failed sign-off's 320 ps slew
+# limit at SS on scan_en nets of up to 140 loads driven by BUFx24 (386 ps),
+# which every repair had sized by estimated wires rather than split, and two
+# pins on scan_mode, which case analysis holds constant in the flow, so
+# repair never saw them (464 ps).
+set_max_fanout 40 [current_design]
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 detailed_placement
 
 # ----------------------------------------------------------------------------
