@@ -71,10 +71,18 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Only the routed nets have extracted parasitics, so repair times the nets it
 # makes by wire load models (EST-0027). The final stage extracts them all.
+# Clock nets whose driver stands far from its clustered loads get repeaters
+# (flow/clock_repeaters.tcl). Repair does not touch clock nets, and in run
+# U's tree eleven such nets, 75 to 145 um long, gave their loads 167 to
+# 437 ps of slew at placement RC, up to 35 ps of extra latency on the
+# latest branches of the gated tree.
+source flow/clock_repeaters.tcl
+global_route -start_incremental
+puts [join [clock_repeaters::run $block 75 45 20 150] "\n"]
+
 # As at placement and global routing, nets are held to 40 loads and
 # scan_mode is released for the electrical repair (run T: 146 slew misses
 # on the scan_en and scan_mode nets, R18).
-global_route -start_incremental
 set_max_fanout 40 [current_design]
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 10 -cap_margin 10
