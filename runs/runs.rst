@@ -42,6 +42,10 @@ S    05909ca  placement      -16.1     -85.5     +10.0                     151,0
 S    05909ca  global route   -141.8    -49,897   -82.9      none                                  R17
 T    a33ef4f  GR repair      -17.5     -597      -82.9      none                                  R18
 T    ec8be01  GDS            -50.5     -1,700    +1.9       none      0    174,314  25,127        R18
+U    c454657  placement      -0.3      -0.5      +10.2                     151,799  21,699        R19
+U    c454657  clock tree     -43.9     -5,269    +7.6                                             R19
+U    c454657  GR repair      -23.9     -1,840    -45.5      none                                  R19
+U    02e2e7f  GDS            -19.5     -831      -11.6      none      0    173,179  25,230        R19
 ===  =======  =============  ========  ========  =========  ========  ===  =======  ============  ========
 
 Run A kept SLVT in synthesis (39.1%, over the 32% limit) and was not placed.
@@ -90,6 +94,11 @@ Run T is the present flow through every stage and ``make signoff`` with
 ``--record``. Its stages up to the tree are trial S's, held by make's
 content stamps; its global-route row is after the stage's repair, and its
 GDS row is the routing stage's figures after the ECO (R18).
+Run U rebuilt every result from an empty ``build/`` with the narrowed M7
+grid and ``make signoff`` with ``--record``. Its routing stage ran at
+``02e2e7f``, which added clock-net repeaters to the ECO after the
+global-route stage of ``c454657`` had been built; its GDS row is the final
+stage's figures (R19).
 Run D is a cut-down copy of the clock-tree stage (the tree without repair)
 followed by global routing; its timing is after the tree.
 

@@ -1,0 +1,161 @@
+=====================================================================
+R19: Run U, the narrowed M7 grid from an empty build through sign-off
+=====================================================================
+
+Run U rebuilt every result from an empty ``build/`` on a new machine: the
+stack, synthesis and every stage, then ``make signoff
+SIGNOFF_RECORD=--record``. It is the first full run of the grid with
+0.544 um M7 straps every 5 um (commit ``6ec71b3``), and it carries three
+changes made for run T's misses (R18), and one made during the run. All
+stages ran at the Makefile's pinned thread counts (eight, fourteen for
+routing).
+
+1. Changes against run T
+========================
+
+Commit ``c454657``, before the run started:
+
+- Tree stage (``flow/cts.tcl``). Run T's setup and port-skew misses were
+  captured behind ``clkbuf_5_18__f_core_clk_regs``, a tree buffer in the
+  bank field whose loads lay north and east of the field, so the rule that
+  moves a field buffer to the centre of its loads left it (the centre lay
+  in the field), and a dummy load of the builder's in the field also held
+  it. Dummy loads (``clkload*``) no longer count and are removed with the
+  move, and a field buffer whose loads lie on more than one side of the
+  field is copied: each side's loads get a copy of the same cell at their
+  centre, fed from the buffer's input net, so the branch keeps its depth.
+- Placement, global-route and ECO repair (``flow/place.tcl``,
+  ``flow/global_route.tcl``, ``flow/eco.tcl``). Run T's 146 slew misses
+  were clock-gate ``SE`` pins on ``scan_en`` nets of up to 140 loads
+  driven by BUFx24, and two pins on ``scan_mode``, which case analysis
+  holds constant in the flow, so repair never saw them. The ECO's own
+  figures show the mechanism: repair left 17 slew misses on estimated
+  wires before the second route, and the routed result read 166 (R18,
+  section 1). Repair now holds every net to 40 loads
+  (``set_max_fanout``), with ``scan_mode`` released for the electrical
+  repair and held again after it.
+
+Commit ``02e2e7f``, during the run (section 3): repeaters on clock nets
+whose driver stands far from its clustered loads, in the ECO.
+
+2. Placement, tree and global routing
+=====================================
+
+Synthesis to placement took 66 minutes. Placement's electrical repair
+found 528 nets over 40 loads and inserted 721 buffers in 534 nets, and
+placement ended at setup -0.3 ps (TNS -0.5 ps) at SS and hold +10.2 ps at
+FF, with 151,799 cells and 21,699 um2 of cells and an SLVT share of 0.7%.
+
+The tree stage printed:
+
+.. code-block:: text
+
+   clock buffer clkbuf_1_1_1_core_clk copied for its east loads: clk_field_split_0, 1 loads
+   clock buffer clkbuf_4_12_0_core_clk copied for its north loads: clk_field_split_1, 1 loads
+   clock buffers moved off the bank field: 40, copies for split loads: 2, dummy loads removed: 16
+   balance core_clk target 454.3 ps, 7 passes, 759 buffers
+   clock groups: 5765, mean arrival from 114.7 to 493.9 ps (slow)
+   clock pin slew: worst 67.0 ps (slow), 29 pins over 60 ps
+   tree: setup WNS -76.7 ps, TNS -45296.5 ps (slow), hold WNS -45.5 ps (fast)
+   cts: setup WNS -43.9 ps, TNS -5268.6 ps (slow), hold WNS 7.6 ps (fast)
+
+The tree differs from run T's, since the placement differs. The move
+rule runs until no buffer in the field drives loads that all lie outside
+it; the two copies it made this time were of buffers high in the tree
+with one load on each side. The stage's worst setup path after
+repair ran from ``cf_ready`` to the configuration receiver's
+``slice_count[8]``, whose capture clock arrived at 379.9 ps against the
+port budget's reference at 439.2 ps.
+
+Global routing ended with no overflow (1,558,174 um of wire) and printed:
+
+.. code-block:: text
+
+   before repair: setup WNS -166.4 ps, TNS -38813.1 ps (slow), hold WNS -45.3 ps (fast), 12944 slew, 2 capacitance
+   after repair_design: setup WNS -87.2 ps, TNS -35573.1 ps (slow), hold WNS -45.5 ps (fast), 650 slew, 0 capacitance
+   after repair: setup WNS -23.9 ps, TNS -1840.0 ps (slow), hold WNS -45.5 ps (fast), 650 slew, 0 capacitance
+
+3. Long clock nets of the gated tree
+====================================
+
+The 12,944 slew misses before repair, against run T's 151, were read on
+the tree database with the stage's constraints and placement RC (a
+process of its own): 35 pins over 320 ps, every one a leaf buffer's input
+on the gated ``core_clk`` tree. Three last-level buffers
+(``clkbuf_7_118__f``, ``clkbuf_7_119__f``, ``clkbuf_7_123__f``) stood at
+about (153, 112) um, west of the corridor, with their dummy loads beside
+them, while their 10 to 14 leaf buffers lay together at about (225, 42) um
+in the south arm. The leaf buffers' inputs had up to 437 ps of slew. The
+builder placed them there; the tree stage's moves did not touch them
+(their dummy loads were still in place). Repair does not mend clock nets,
+so 650 slew misses remained after the global-route stage.
+
+The routing stage had started; it was stopped, and the ECO was given a
+step before its repair (``flow/clock_repeaters.tcl``, commit
+``02e2e7f``): a clock net whose loads lie within 20 um of their centre,
+whose driver stands 75 um or more from that centre, and whose loads see
+more than 150 ps of slew gets BUFx12 repeaters at most 45 um apart along
+an L from the driver to the centre, and its loads move onto the last
+repeater. A repeater point on a macro or a hard blockage moves to the
+nearest free place. On the tree database, with placement RC, it put 24
+repeaters on 11 nets and left no slew miss; the latest of these branches
+went from 511.6 to 477.1 ps, and branches whose nets were not changed
+kept their arrivals (a first form without the slew condition had also
+made short single-load nets up to 29 ps later, and was not taken). The
+step belongs in the tree stage, before the balance; it was put in the ECO
+because the tree and global-route stages of this run were already built.
+
+4. Routing stage
+================
+
+The routing stage ran again from 21:38 with commit ``02e2e7f`` and took
+68 minutes: the first detailed route ended with no violation, then the
+ECO printed:
+
+.. code-block:: text
+
+   eco input: setup -10.0 / -52.6 ps, hold fast -43.4 / -2106.5 ps, hold slow -23.6 ps, slew 464, cap 0
+   clock net clknet_5_31_0_core_clk: 139.8 um from clkbuf_5_31_0_core_clk to its 4 loads, slew 190.1 ps, 3 repeaters
+   clock net clknet_7_116__leaf_core_clk: 136.2 um from clkbuf_7_116__f_core_clk to its 9 loads, slew 237.1 ps, 3 repeaters
+   clock net clknet_7_118__leaf_core_clk: 139.0 um from clkbuf_7_118__f_core_clk to its 10 loads, slew 180.5 ps, 3 repeaters
+   clock net clknet_7_119__leaf_core_clk: 145.3 um from clkbuf_7_119__f_core_clk to its 14 loads, slew 207.3 ps, 3 repeaters
+   clock net clknet_7_121__leaf_core_clk: 101.3 um from clkbuf_7_121__f_core_clk to its 11 loads, slew 169.8 ps, 2 repeaters
+   clock net clknet_7_123__leaf_core_clk: 137.3 um from clkbuf_7_123__f_core_clk to its 11 loads, slew 185.2 ps, 3 repeaters
+   clock repeaters: 17 on 6 nets, 0 nets skipped
+   [INFO RSZ-0034] Found 62 slew violations.
+   [INFO RSZ-0038] Inserted 95 buffers in 62 nets.
+   [INFO RSZ-0032] Inserted 1785 hold buffers.
+   eco: 2219 cells new, resized or moved, 4437 nets touched
+   eco result: setup -19.5 / -673.4 ps, hold fast -11.6 / -282.3 ps, hold slow 0.5 ps, slew 17, cap 0
+   route: 0 DRC violations before the ECO, 0 after it, 0 antenna nets
+
+On the routed wires the long clock nets' loads saw 170 to 237 ps, less
+than the placement estimate, so six of the eleven nets met the step's
+condition. One round of hold repair reached +10.0 ps on wire-load
+estimates of the new nets; on the routed wires hold read -11.6 ps.
+
+==========================  ===========  ===========
+Figure (stage extraction)   Run T        Run U
+==========================  ===========  ===========
+ECO input, setup WNS, SS    -29.6 ps     -10.0 ps
+ECO input, setup TNS, SS    -2,053 ps    -52.6 ps
+ECO input, hold WNS, FF     -119.3 ps    -43.4 ps
+ECO result, setup WNS, SS   -50.5 ps     -19.5 ps
+ECO result, setup TNS, SS   -1,700 ps    -673 ps
+ECO result, hold WNS, FF    +1.9 ps      -11.6 ps
+ECO result, slew misses     166          17
+Routing violations          0            0
+Antenna violations          0            0
+Nets touched by the ECO     8,844        4,437
+==========================  ===========  ===========
+
+The final stage, with its own extraction, read setup -19.5 ps (TNS
+-830.7 ps) at SS and hold -11.6 ps (TNS -282.3 ps) at FF, with 173,179
+cells, 25,230 um2 of cells and an SLVT share of 3.6%. The GDS was written
+at 22:57.
+
+5. Sign-off
+===========
+
+``make signoff SIGNOFF_RECORD=--record`` was running its sign-off steps
+when this section was written; its result is not yet recorded here.
