@@ -1061,6 +1061,13 @@ no cell region draws more than the bank field. The sign-off drop analysis on
 the routed database decides, and the power-track share on M6 and M7 is
 measured on the routed database by a project script.
 
+The sign-off analysis of run U, the first routed run of this grid,
+measured 24.2 mV (3.46%) on VSS at bank b0 and 23.3 mV (3.33%) on VDD at
+bank b3, both at the bank field's south edge: over the limit, and about
+9 mV more than the estimate above. The estimate therefore misses a term
+of the drop under the banks, which is not yet traced; run T's grid, with
+1.200 um M7 straps, measured 2.68% and 2.65% (run records R18, R19).
+
 11. Sign-off targets
 ====================
 

@@ -41,7 +41,7 @@ whose driver stands far from its clustered loads, in the ECO.
 2. Placement, tree and global routing
 =====================================
 
-Synthesis to placement took 66 minutes. Placement's electrical repair
+Synthesis to placement took 46 minutes. Placement's electrical repair
 found 528 nets over 40 loads and inserted 721 buffers in 534 nets, and
 placement ended at setup -0.3 ps (TNS -0.5 ps) at SS and hold +10.2 ps at
 FF, with 151,799 cells and 21,699 um2 of cells and an SLVT share of 0.7%.
@@ -157,5 +157,95 @@ at 22:57.
 5. Sign-off
 ===========
 
-``make signoff SIGNOFF_RECORD=--record`` was running its sign-off steps
-when this section was written; its result is not yet recorded here.
+``make signoff SIGNOFF_RECORD=--record`` started at 19:09 from an empty
+``build/`` at commit ``c454657`` (routing stage restarted at ``02e2e7f``,
+section 3) and ended at 01:05, about 5 hours 56 minutes including the
+routing stage's first 14 minutes, which were stopped: synthesis to
+placement 46 minutes, the tree 33, global routing 54, routing with the ECO 68, the
+final stage and GDS 11, the project's own steps 39 and ``signoff run``
+89. Every project step passed: supply feed points, the floorplan and layer
+rules on the final database (utilization 50.46%, SLVT 3.6%, power tracks
+M6 20.2% and M7 28.9%), the GDS layers, the scan shift through all five
+chains, the four-state run, the hand-off views with their constraint and
+abstract checks, and the clock report. ``signoff run`` printed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1213 s
+         fail pending/*: nothing fails under the pending row humpback_plt:drc: remove the row
+   FAIL  ir           0 of 2 items passed, 2944 s
+         fail drop/VSS: 3.456 % (at most 3), 24.2 mV at u_bank_field/u_bank_b0/u_macro (8.9, 21.6)
+         fail drop/VDD: 3.3347 % (at most 3), 23.3 mV at u_bank_field/u_bank_b3/u_macro (77.156, 21.984)
+   OPEN  electrical   7 of 13 items passed, 3228 s
+         fail slew/func/SS: 17 pins over; worst u_query_pipe/u_parent_slots/g_set[3].g_slot[1].u_clock_gate/u_icg_split25/SE 0.4415 ns (at most 0.32)
+   OPEN  slack        34 of 39 items passed, 3240 s
+         fail setup/func/SS: -0.022334 ns (at least 0), cf_ready to u_output_buffer/prefetch[26]$_DFFE_PP_/D; 125 of 53217 endpoints miss
+         fail hold/func/FF: -0.011635 ns (at least 0), u_query_pipe/u_bucket_accumulator/u_update_divider/held_dividend[15]$_DFF_P_/QN to u_query_pipe/u_bucket_accumulator/u_update_divider/start_low_bits[15]$_DFF_P_/D; 84 of 53209 endpoints miss
+   OPEN  clocks       14 of 16 items passed, 4554 s
+         fail port_skew/func/SS/core_clk: 0.058575 ns (at most 0.05), u_level_builder/stage1_data[56]$_DFFE_PP_/CLK at 0.4855, mean 0.4269; 23 of 345 port registers over
+   PASS  routing      7 of 7 items passed, 5143 s
+   PASS  goals        2 of 2 items passed, 0 s
+   SIGNOFF FAIL humpback_plt (not signed off): 23 passed; failed: ir, drc; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+(Lines shortened to the first failing item of each check; the TT, FF and
+shift lines give the same pins and paths.) DRC now passes: the narrowed
+M7 straps left no M7.W.2 marker, and the drc row is removed from
+``signoff/pending``. The static drop, which passed on run T's wider
+straps, now fails. Run T against run U at sign-off:
+
+==============================  =================  =================
+Check                           Run T              Run U
+==============================  =================  =================
+Setup WNS, func SS              -52.9 ps (112)     -22.3 ps (125)
+Hold WNS, func FF               met                -11.6 ps (84)
+Slew over 320 ps, SS            146 pins           17 pins
+Port skew, core_clk, SS         147.2 ps           58.6 ps
+Clock-pin slew, TT              met                met
+Static drop, VDD / VSS          2.68% / 2.65%      3.33% / 3.46%
+Detailed routing                met                met
+DRC                             M7.W.2, 71         met
+LVS                             match              match
+Die area                        84,578 um2         84,578 um2 (goal)
+Power (estimate)                175.7 mW           174.8 mW
+==============================  =================  =================
+
+The clock report of the final database (slow corner, extracted wires)
+gives core_clk registers from 403.0 to 492.4 ps (mean 426.9, skew 89.4;
+run T 411.9 to 597.6, skew 185.7), port registers 411.6 to 485.5 ps and
+the SRAM clock pins 420.3 to 489.1 ps.
+
+The 17 slew misses were read on the final database with the flow's
+constraints and extraction (a process of its own): 15 are clock-gate
+``SE`` pins of the parent slots on one ``scan_en`` net, ``net31453``, of
+16 loads, driven by the repair buffer ``wire31462`` (BUFx16f) at
+(141.8, 87.5) um on the bank field's north edge, with loads up to 80 um
+east and 33 um south of it, up to 448 ps. Its loads are under the new
+limit of 40; the net's length is the fault. The ECO made it and timed it on
+wire-load models, and the ECO's own figure after its second route already
+counted 17 misses. Hold has the same cause: the ECO's hold repair met
++10.0 ps on those estimates and the routed wires read -11.6 ps.
+
+6. What stays open
+==================
+
+Run U is the best routed database so far and its figures are the
+README's. Each miss is a row of ``signoff/pending``:
+
+- Setup, -22.3 ps at SS on 125 endpoints, and hold, -11.6 ps at FF on 84
+  endpoints. Next: the ECO repeats repair on the re-extracted wires after
+  its second route, and routes those changes, until hold and slew are met
+  or a pass changes nothing.
+- Port skew, 58.6 ps at SS (limit 50); the level builder's port registers
+  are the latest. Attempts on the tree: registered enables and tree
+  settings (R13), the insertion-delay balance (R15), field buffers, the
+  output buffer tap and bank spines (R17), the post-route balance probe
+  (R18), the field-buffer copies and clock-net repeaters (this run).
+- Slew, 17 pins, the cause above; the same ECO pass is the next step.
+- Static drop, 3.46% and 3.33%: the legal M7 width holds the straps to
+  0.544 um. Attempts on the grid: M7 over the channels and wider straps
+  (R15), trial R's grid (R17), this grid. Next: more M7 or M6 straps over
+  the bank field's south half, within the 30% track share (M7 is at
+  28.9%).
+- The clock repeaters belong in the tree stage, before the balance.
+
+Not run: CI for the commits of this session on an idle machine.
