@@ -64,7 +64,7 @@ $(eval $(call content_stamp,cts,flow/load.tcl flow/clock_groups.tcl flow/split_g
 $(eval $(call content_stamp,grt,flow/load.tcl flow/leaf_buffers.tcl flow/global_route.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILES)))
 # The routing stage holds the ECO, which runs in the router's own process
 # (flow/eco.tcl), and it reads the SDC for the repair.
-$(eval $(call content_stamp,route,flow/load.tcl flow/detail_route.tcl flow/eco.tcl flow/clock_repeaters.tcl $(FLOW_BUILD)/5_1_grt.odb $(SDC_FILES)))
+$(eval $(call content_stamp,route,flow/load.tcl flow/detail_route.tcl flow/eco.tcl flow/clock_repeaters.tcl flow/port_clock.tcl $(FLOW_BUILD)/5_1_grt.odb $(SDC_FILES)))
 FINAL_INPUT := $(FLOW_BUILD)/5_route.odb
 $(eval $(call content_stamp,final,flow/load.tcl flow/final.tcl $(FINAL_INPUT) $(SDC_FILES)))
 
@@ -390,8 +390,11 @@ check-power-sources: $(FLOW_BUILD)/3_pdn.odb
 
 # Every result is rebuilt from the checkout, then signoff and the project's
 # own checks run on the final layout. Each step runs even when an earlier
-# one failed, and the last line counts them.
-SIGNOFF_STEPS := check-power-sources check-layout check-scan-final check-xstate-final handoff clock-report signoff-run
+# one failed, and the last line counts them. The signoff command reads
+# nothing that the own checks write, so it runs beside them (run U: 39
+# minutes of own checks, then 89 of signoff, one after the other), and its
+# log is printed when it ends.
+SIGNOFF_STEPS := check-power-sources check-layout check-scan-final check-xstate-final handoff clock-report
 
 check-scan-final: $(FLOW_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory check-scan SCAN_DB=$(FLOW_BUILD)/6_final.odb
@@ -406,6 +409,10 @@ signoff-run: $(FLOW_BUILD)/6_final.gds
 
 signoff: $(FLOW_BUILD)/6_final.gds
 	@passed=0; failed=0; \
+	mkdir -p build/signoff; \
+	echo "signoff: signoff-run (beside the steps below, log build/signoff/signoff-run.log)"; \
+	$(MAKE) --no-print-directory signoff-run > build/signoff/signoff-run.log 2>&1 & \
+	signoff_job=$$!; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "signoff: $$step"; \
 		if $(MAKE) --no-print-directory $$step; then \
@@ -415,6 +422,15 @@ signoff: $(FLOW_BUILD)/6_final.gds
 			echo "signoff: $$step failed"; \
 		fi; \
 	done; \
+	if wait $$signoff_job; then signoff_status=0; else signoff_status=1; fi; \
+	echo "signoff: signoff-run"; \
+	cat build/signoff/signoff-run.log; \
+	if [ $$signoff_status -eq 0 ]; then \
+		passed=$$((passed + 1)); \
+	else \
+		failed=$$((failed + 1)); \
+		echo "signoff: signoff-run failed"; \
+	fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

@@ -26,10 +26,14 @@ unset_case_analysis [get_ports scan_en]
 # Parasitics of the routed wires
 # ----------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $flow_build/5_3_eco_input.spef
-read_spef -corner slow $flow_build/5_3_eco_input.spef
-read_spef -corner fast $flow_build/5_3_eco_input.spef
+
+proc eco_extract {spef} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
 
 proc eco_figures {} {
     return [list \
@@ -42,8 +46,10 @@ proc eco_figures {} {
         [sta::max_capacitance_violation_count]]
 }
 
-set before [eco_figures]
-puts [format "eco input: setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d" {*}$before]
+proc eco_met {figures} {
+    lassign $figures setup_wns setup_tns hold_fast hold_fast_tns hold_slow slew cap
+    return [expr {$setup_wns >= 0 && $hold_fast >= 0 && $hold_slow >= 0 && $slew == 0 && $cap == 0}]
+}
 
 # Every cell's place and every net's pins as routed, so that the nets that
 # repair touches can be listed
@@ -57,103 +63,178 @@ proc net_pins {net} {
 proc cell_place {inst} {
     return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
-foreach inst [$block getInsts] {
-    set routed_cell([$inst getName]) [cell_place $inst]
-}
-foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-        set routed_net([$net getName]) [net_pins $net]
-    }
-}
 
 # ----------------------------------------------------------------------------
-# Repair
+# Passes
 # ----------------------------------------------------------------------------
-# Only the routed nets have extracted parasitics, so repair times the nets it
-# makes by wire load models (EST-0027). The final stage extracts them all.
-# Clock nets whose driver stands far from its clustered loads get repeaters
-# (flow/clock_repeaters.tcl). Repair does not touch clock nets, and in run
-# U's tree eleven such nets, 75 to 145 um long, gave their loads 167 to
-# 437 ps of slew at placement RC, up to 35 ps of extra latency on the
-# latest branches of the gated tree.
-source flow/clock_repeaters.tcl
-global_route -start_incremental
-puts [join [clock_repeaters::run $block 75 45 20 150] "\n"]
-
-# As at placement and global routing, nets are held to 40 loads and
-# scan_mode is released for the electrical repair (run T: 146 slew misses
-# on the scan_en and scan_mode nets, R18).
-set_max_fanout 40 [current_design]
-unset_case_analysis [get_ports scan_mode]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_mode]
-# Setup repair over every violating endpoint had not finished a pass in 17
-# minutes on this design, so it takes the worst 5% of them.
-repair_timing -setup -setup_margin 5 -repair_tns 5 -skip_last_gasp
-repair_timing -hold -hold_margin 10
-
-# A round of hold repair can stop with endpoints left (RSZ-0064). On trial
-# S's routed database the first round stopped at -68.0 ps and a second one,
-# started from what the first left, ended at +10.0 ps with setup unchanged
-# (R18).
-for {set round 2} {$round <= 3 && [sta::worst_slack -min -corner fast] < 0} {incr round} {
-    repair_timing -hold -hold_margin 10
-}
-
-# ----------------------------------------------------------------------------
-# Legalization of the new and resized cells
-# ----------------------------------------------------------------------------
-# Cells that repair left alone are locked, so only new and resized cells
-# move, and the other wires stay as routed.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists routed_cell($name)] && $routed_cell($name) eq [cell_place $inst]
-            && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# A net is touched when its pins changed or a cell on it changed or moved.
+# Repair times every net it makes or changes by wire load models (EST-0027),
+# since only routed nets have extracted parasitics, and this kit's libraries
+# hold no wire load: a new net counts as no wire at all. Run U's single pass
+# met hold at +10 ps on those figures and read -11.6 ps at the fast corner
+# once the new nets were routed and extracted, and its own scan-enable
+# buffers left 17 pins over the slew limit (R19). So the ECO runs in passes:
+# each extracts the routed wires, repairs on them, legalizes the changed
+# cells and routes only the nets it touched. A pass starts only while the
+# extracted figures miss a limit, and there are at most three.
+set eco_passes 3
+set eco_spef(1) $flow_build/5_3_eco_input.spef
 set changed_cells 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists routed_cell($name)] || $routed_cell($name) ne [cell_place $inst]} {
-        incr changed_cells
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                set touched([$net getName]) 1
+array set touched {}
+set pass_log {}
+
+for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+    if {$pass == 1} {
+        eco_extract $eco_spef(1)
+        set before [eco_figures]
+        set figures $before
+        puts [format "eco input: setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d" {*}$before]
+    } else {
+        set eco_spef($pass) $flow_build/5_3_eco_pass$pass.spef
+        eco_extract $eco_spef($pass)
+        set figures [eco_figures]
+        puts [format "eco pass %d input: setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d" $pass {*}$figures]
+    }
+    lappend pass_log [list $pass $figures]
+    if {[eco_met $figures]} {
+        puts "eco pass $pass: every limit met on the extracted wires, no repair"
+        break
+    }
+
+    unset -nocomplain routed_cell routed_net pass_touched
+    array set pass_touched {}
+    foreach inst [$block getInsts] {
+        set routed_cell([$inst getName]) [cell_place $inst]
+    }
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            set routed_net([$net getName]) [net_pins $net]
+        }
+    }
+
+    # ------------------------------------------------------------------------
+    # Repair
+    # ------------------------------------------------------------------------
+    # A later pass that cannot open the router's incremental mode stops the
+    # passes and leaves the wires as the pass before routed them.
+    if {[catch {global_route -start_incremental} message]} {
+        puts "eco pass $pass: incremental global route did not start ($message); passes stop"
+        break
+    }
+
+    # Clock nets whose driver stands far from its clustered loads get
+    # repeaters (flow/clock_repeaters.tcl), in the first pass only. Repair
+    # does not touch clock nets, and in run U's tree eleven such nets, 75 to
+    # 145 um long, gave their loads 167 to 437 ps of slew at placement RC,
+    # up to 35 ps of extra latency on the latest branches of the gated tree.
+    if {$pass == 1} {
+        source flow/clock_repeaters.tcl
+        puts [join [clock_repeaters::run $block 75 45 20 150] "\n"]
+        source flow/port_clock.tcl
+        if {[catch {port_clock::run $block} message]} {
+            puts "port clock: stopped with an error, no change kept beyond this point: $message"
+        } else {
+            puts [join $message "\n"]
+        }
+    }
+
+    # As at placement and global routing, nets are held to 40 loads and
+    # scan_mode is released for the electrical repair (run T: 146 slew
+    # misses on the scan_en and scan_mode nets, R18).
+    set_max_fanout 40 [current_design]
+    unset_case_analysis [get_ports scan_mode]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports scan_mode]
+
+    # Setup repair over every violating endpoint had not finished a pass in
+    # 17 minutes on this design's first routed database, so the first pass
+    # takes the worst 5% of them. Later passes start from the few endpoints
+    # the first left and take all of them.
+    if {$pass == 1} {
+        repair_timing -setup -setup_margin 5 -repair_tns 5 -skip_last_gasp
+    } else {
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp
+    }
+    repair_timing -hold -hold_margin 10
+
+    # A round of hold repair can stop with endpoints left (RSZ-0064). On
+    # trial S's routed database the first round stopped at -68.0 ps and a
+    # second one, started from what the first left, ended at +10.0 ps with
+    # setup unchanged (R18).
+    for {set round 2} {$round <= 3 && [sta::worst_slack -min -corner fast] < 0} {incr round} {
+        repair_timing -hold -hold_margin 10
+    }
+
+    # ------------------------------------------------------------------------
+    # Legalization of the new and resized cells
+    # ------------------------------------------------------------------------
+    # Cells that repair left alone are locked, so only new and resized
+    # cells move, and the other wires stay as routed.
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists routed_cell($name)] && $routed_cell($name) eq [cell_place $inst]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # A net is touched when its pins changed or a cell on it changed or
+    # moved.
+    set pass_cells 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![info exists routed_cell($name)] || $routed_cell($name) ne [cell_place $inst]} {
+            incr pass_cells
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    set pass_touched([$net getName]) 1
+                }
             }
         }
     }
-}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && [info exists routed_net($name)] && $routed_net($name) ne [net_pins $net]} {
-        set touched($name) 1
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {![$net isSpecial] && [info exists routed_net($name)] && $routed_net($name) ne [net_pins $net]} {
+            set pass_touched($name) 1
+        }
     }
+    incr changed_cells $pass_cells
+    array set touched [array get pass_touched]
+    puts "eco pass $pass: $pass_cells cells new, resized or moved, [array size pass_touched] nets touched"
+
+    # The routed design still overflows in places, and without
+    # -allow_congestion the incremental global route stopped on it
+    # (GRT-0116).
+    global_route -end_incremental -allow_congestion
+    if {$pass_cells == 0 && [array size pass_touched] == 0} {
+        puts "eco pass $pass: repair changed nothing; passes stop"
+        break
+    }
+
+    # ------------------------------------------------------------------------
+    # Detailed routing of the changes
+    # ------------------------------------------------------------------------
+    detailed_route \
+        -output_drc  $flow_build/5_3_eco_drc.rpt \
+        -output_maze $flow_build/5_3_eco_maze.log \
+        {*}$route_options
 }
-puts "eco: $changed_cells cells new, resized or moved, [array size touched] nets touched"
 set channel [open $flow_build/5_3_eco_touched.txt w]
 puts $channel [join [lsort [array names touched]] "\n"]
 close $channel
 
-# The routed design still overflows in places, and without -allow_congestion
-# the incremental global route stopped on it (GRT-0116).
-global_route -end_incremental -allow_congestion
-
-# ----------------------------------------------------------------------------
-# Detailed routing of the changes
-# ----------------------------------------------------------------------------
-detailed_route \
-    -output_drc  $flow_build/5_3_eco_drc.rpt \
-    -output_maze $flow_build/5_3_eco_maze.log \
-    {*}$route_options
+set channel [open $flow_build/5_3_eco_passes.txt w]
+puts $channel [format "%-5s %10s %12s %10s %12s %10s %6s %4s" pass setup_wns setup_tns hold_fast hold_f_tns hold_slow slew cap]
+foreach entry $pass_log {
+    lassign $entry number figures
+    puts $channel [format "%-5s %10.1f %12.1f %10.1f %12.1f %10.1f %6d %4d" $number {*}$figures]
+}
+close $channel
 
 write_db $flow_build/5_3_eco.odb
