@@ -148,14 +148,17 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     # Setup repair over every violating endpoint had not finished a pass in
     # 17 minutes on this design's first routed database, so the first pass
     # takes the worst 5% of them. Later passes start from the few endpoints
-    # the first left and take all of them. Buffer removal is left out there:
-    # on the extracted wires it could not build the buffered net of a driver
-    # (RSZ-0075) and then crashed the stage (signal 11 in
-    # Resizer::stitchTrees under UnbufferMove, first run of pass 2).
+    # the first left and take all of them. Buffer removal and rebuffering
+    # are left out there. On the extracted wires they could not build the
+    # buffered net of a driver (RSZ-0075), and buffer removal then crashed
+    # the stage (signal 11 in Resizer::stitchTrees under UnbufferMove, first
+    # run of pass 2); rebuffering crashed a copy of the repair in a process
+    # of its own (GlobalRouter::getPinGridPositions under BufferMove).
     if {$pass == 1} {
         repair_timing -setup -setup_margin 5 -repair_tns 5 -skip_last_gasp
     } else {
-        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal
+        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal \
+            -skip_buffering
     }
     repair_timing -hold -hold_margin 10
 
