@@ -139,11 +139,25 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
 
     # As at placement and global routing, nets are held to 40 loads and
     # scan_mode is released for the electrical repair (run T: 146 slew
-    # misses on the scan_en and scan_mode nets, R18).
-    set_max_fanout 40 [current_design]
-    unset_case_analysis [get_ports scan_mode]
-    repair_design -slew_margin 10 -cap_margin 10
-    set_case_analysis 0 [get_ports scan_mode]
+    # misses on the scan_en and scan_mode nets, R18). Later passes leave
+    # the slew misses to repeaters placed by the extracted figures
+    # (flow/slew_repeaters.tcl): in run V, repair_design changed nothing on
+    # the 17 pins over the limit in pass 2, and in pass 3 it stopped the
+    # stage (RSZ-0074, no global route to 14 of a net's 15 pins).
+    set repair_errors {}
+    if {$pass == 1} {
+        set_max_fanout 40 [current_design]
+        unset_case_analysis [get_ports scan_mode]
+        repair_design -slew_margin 10 -cap_margin 10
+        set_case_analysis 0 [get_ports scan_mode]
+    } else {
+        source flow/slew_repeaters.tcl
+        if {[catch {slew_repeaters::run $block 40} message]} {
+            lappend repair_errors "slew repeaters: $message"
+        } else {
+            puts [join $message "\n"]
+        }
+    }
 
     # Setup repair over every violating endpoint had not finished a pass in
     # 17 minutes on this design's first routed database, so the first pass
@@ -154,20 +168,33 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     # the stage (signal 11 in Resizer::stitchTrees under UnbufferMove, first
     # run of pass 2); rebuffering crashed a copy of the repair in a process
     # of its own (GlobalRouter::getPinGridPositions under BufferMove).
+    # An error in a later pass's repair ends the passes once the changes
+    # made so far are routed.
     if {$pass == 1} {
         repair_timing -setup -setup_margin 5 -repair_tns 5 -skip_last_gasp
+        repair_timing -hold -hold_margin 10
     } else {
-        repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp -skip_buffer_removal \
-            -skip_buffering
+        if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_last_gasp \
+                -skip_buffer_removal -skip_buffering} message]} {
+            lappend repair_errors "setup repair: $message"
+        }
+        if {[catch {repair_timing -hold -hold_margin 10} message]} {
+            lappend repair_errors "hold repair: $message"
+        }
     }
-    repair_timing -hold -hold_margin 10
 
     # A round of hold repair can stop with endpoints left (RSZ-0064). On
     # trial S's routed database the first round stopped at -68.0 ps and a
     # second one, started from what the first left, ended at +10.0 ps with
     # setup unchanged (R18).
-    for {set round 2} {$round <= 3 && [sta::worst_slack -min -corner fast] < 0} {incr round} {
-        repair_timing -hold -hold_margin 10
+    for {set round 2} {$round <= 3 && [llength $repair_errors] == 0
+            && [sta::worst_slack -min -corner fast] < 0} {incr round} {
+        if {[catch {repair_timing -hold -hold_margin 10} message]} {
+            lappend repair_errors "hold repair round $round: $message"
+        }
+    }
+    foreach message $repair_errors {
+        puts "eco pass $pass: $message"
     }
 
     # ------------------------------------------------------------------------
@@ -230,6 +257,10 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
         -output_drc  $flow_build/5_3_eco_drc.rpt \
         -output_maze $flow_build/5_3_eco_maze.log \
         {*}$route_options
+    if {[llength $repair_errors]} {
+        puts "eco pass $pass: repair stopped with an error; passes stop"
+        break
+    }
 }
 set channel [open $flow_build/5_3_eco_touched.txt w]
 puts $channel [join [lsort [array names touched]] "\n"]
