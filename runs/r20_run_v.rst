@@ -85,8 +85,55 @@ the changes so far are routed (commit ``aa64dc3``).
 3. Third start of the routing stage
 ===================================
 
-The routing stage started again at 05:57 with commit ``aa64dc3``. Its
-results are not yet in this record.
+The routing stage started again at 05:57 with commit ``aa64dc3`` and
+ended at 07:53, after 116 minutes: the first detailed route (0
+violations) and pass 1 as in the two starts before, then three passes.
+Pass 2 printed:
+
+.. code-block:: text
+
+   slew repeaters: net31453, 15 loads over the limit 85.6 um from wire31462, 2 repeaters
+   slew repeaters: u_crossbar/net23709, 1 loads over the limit 109.5 um from u_crossbar/place23710, 2 repeaters
+   slew repeaters: u_crossbar/net23453, 1 loads over the limit 110.7 um from u_crossbar/place23454, 2 repeaters
+   [INFO RSZ-0051] Resized 27 instances: 4 up, 0 up match, 0 down, 23 VT
+   [INFO RSZ-0032] Inserted 563 hold buffers.
+   eco pass 2: 595 cells new, resized or moved, 1198 nets touched
+
+and pass 3, on the wires that pass 2 routed, found no slew miss, resized
+47 cells and cloned two for 50 setup endpoints, and added 29 hold buffers
+(hold was met, under the 10 ps margin). The ECO's figures at the input of
+each pass, on the extracted wires (``5_3_eco_passes.txt``):
+
+======  ============  ============  ============  ============  ======
+Pass    Setup WNS     Setup TNS     Hold WNS FF   Hold TNS FF   Slew
+======  ============  ============  ============  ============  ======
+1       -10.0 ps      -52.6 ps      -43.4 ps      -2,106.5 ps   464
+2       -23.9 ps      -1,201.5 ps   -24.7 ps      -797.1 ps     17
+3       -20.4 ps      -294.2 ps     +7.7 ps       0             0
+Result  -9.0 ps       -80.9 ps      +9.9 ps       0             0
+======  ============  ============  ============  ============  ======
+
+Every pass's detailed route ended with no violation, and no antenna
+violation was left. The ECO changed 2,791 cells and touched 5,583 nets,
+against 2,219 and 4,437 in run U.
+
+==========================  ===========  ===========
+Figure (stage extraction)   Run U        Run V
+==========================  ===========  ===========
+ECO result, setup WNS, SS   -19.5 ps     -9.0 ps
+ECO result, setup TNS, SS   -673 ps      -81 ps
+ECO result, hold WNS, FF    -11.6 ps     +9.9 ps
+ECO result, hold WNS, SS    +0.5 ps      +12.0 ps
+ECO result, slew misses     17           0
+Routing violations          0            0
+Antenna violations          0            0
+==========================  ===========  ===========
+
+Setup is the one figure the passes left. Pass 2 ended its setup repair
+at +6.0 ps on its own estimates, then added 563 hold buffers, and the
+routed wires read -20.4 ps; pass 3 ended at +5.2 ps on its estimates and
+the routed wires read -9.0 ps. Which of the changes cost the difference
+was not traced.
 
 4. Static drop: M6 pairs beside the bank field's feed rows
 ==========================================================

@@ -46,6 +46,7 @@ U    c454657  placement      -0.3      -0.5      +10.2                     151,7
 U    c454657  clock tree     -43.9     -5,269    +7.6                                             R19
 U    c454657  GR repair      -23.9     -1,840    -45.5      none                                  R19
 U    02e2e7f  GDS            -19.5     -831      -11.6      none      0    173,179  25,230        R19
+V    aa64dc3  GDS            -9.0      -173      +9.9       none      0    173,681  25,268        R20
 ===  =======  =============  ========  ========  =========  ========  ===  =======  ============  ========
 
 Run A kept SLVT in synthesis (39.1%, over the 32% limit) and was not placed.
@@ -99,6 +100,10 @@ grid and ``make signoff`` with ``--record``. Its routing stage ran at
 ``02e2e7f``, which added clock-net repeaters to the ECO after the
 global-route stage of ``c454657`` had been built; its GDS row is the final
 stage's figures (R19).
+Run V is run U from its global-route database on, with the ECO in up to
+three passes on extracted wires, the port-register clock step and slew
+repeaters; two starts of its routing stage stopped in the ECO, and its
+GDS row is the final stage's figures of the third (R20).
 Run D is a cut-down copy of the clock-tree stage (the tree without repair)
 followed by global routing; its timing is after the tree.
 

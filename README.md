@@ -58,7 +58,7 @@ Lock, size, bench, structure, design, coverage, equiv, mutants, crossings, grid,
 Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`) and integration notes (`doc/integration.rst`, tables of run U); the bit-exact reference model and its studies (`model/`, `runs/model/`); the RTL (`rtl/`), frozen; the testbench (`tb/`), with coverage and mutants passing and every mutant survivor answered by a test or a proof (R14); constraints for `func` and `shift` (`constraints/`); the seven-metal stack set-up (`flow/stack/make_stack.tcl`); the flow stages from synthesis to GDS with the ECO in the routing stage, and the hand-off views (`flow/`, `make handoff`, whose constraint and abstract checks pass on run U); the floorplan, scan-shift and four-state checks; global and detailed routing without overflow or violation; DRC; LVS; clock-pin slew; the outline goal.
 
 Open (misses stand in `signoff/pending`, with run U's figures):
-- Hold and slew. The ECO repairs on the routed wires, but times the nets it makes on wire-load models: its hold repair met +10.0 ps on those estimates and the routed wires read -11.6 ps, and one `scan_en` net it made runs 80 um from the bank field's north edge into the south arm (448 ps at the clock-gate `SE` pins). The ECO now repeats its repair on re-extracted wires in up to three passes, with repeaters for slew misses; run V's second start met hold on the routed wires after two passes before an error stopped it (R20).
+- Hold and slew. The ECO repairs on the routed wires, but times the nets it makes on wire-load models: its hold repair met +10.0 ps on those estimates and the routed wires read -11.6 ps, and one `scan_en` net it made runs 80 um from the bank field's north edge into the south arm (448 ps at the clock-gate `SE` pins). The ECO now repeats its repair on re-extracted wires in up to three passes, with repeaters for slew misses. Run V (run U's build from its global-route database, routing stage at `aa64dc3`) ended its routing stage with hold met (+9.9 ps at FF), no slew miss, setup -9.0 ps at SS and no routing or antenna violation, on the stage's own extraction (R20, section 3); its sign-off run had not ended when these figures were written.
 - Setup, -22.3 ps on 125 endpoints (`cf_ready` to the output buffer).
 - Port skew, 58.6 ps. Attempts on the tree: registered enables and tree settings (R13), the insertion-delay balance (R15), field buffers, the output buffer tap and bank spines (R17), a post-route balance probe (R18), field-buffer copies by load side and clock-net repeaters in the ECO (R19).
 - Static IR drop, 3.46% and 3.33%. The kit's widest legal M7 (0.544 um) holds the straps narrower than run T's 1.2 um ones, which broke DRC. Attempts on the grid: R15, trial R (R17), run U (R19). A fourth, M6 pairs beside the bank field's feed rows, gave 2.84% and 2.75% in sign-off's own `ir` check on a copy of run U's final database (R20, section 4), but has not been routed or put into the grid stage.
