@@ -182,4 +182,73 @@ trial R (R17) and run U (R19), and it needs a run from the grid stage.
 5. Sign-off
 ===========
 
-Not yet run for run V.
+``make signoff SIGNOFF_RECORD=--record`` started at 05:57 with commit
+``aa64dc3`` on run U's build (global-route database and earlier held by
+the content stamps). The routing stage took 116 minutes and the final
+stage and GDS 11. Every project step passed (supply feed points,
+floorplan and layer rules on the final database, GDS layers, scan shift
+through all five chains, the four-state run, the hand-off views with their
+constraint and abstract checks, the clock report). The sign-off command
+itself stopped at once: it and the own steps ran side by side for the
+first time, both evaluated the content stamps, and their shared temporary
+file gave ``mv: cannot stat platform.sha.new``. The same race touched the
+stack stamp, so the stack and synthesis were rebuilt with unchanged
+content (the floorplan stamp, which hashes the netlist, stayed the same).
+Each stamp now writes a temporary file of its own (``db412c5``), and
+``make signoff-run SIGNOFF_RECORD=--record`` was run on the same build at
+08:27; it took 81 minutes and printed:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 2512 s
+         fail pending/*: nothing fails under the pending row humpback_plt:electrical: remove the row
+   OPEN  slack        38 of 39 items passed, 2519 s
+         fail setup/func/SS: -0.012265 ns (at least 0), cf_ready to u_output_buffer/prefetch[26]$_DFFE_PP_/D; 53 of 53217 endpoints miss, by 0.3262 ns in all
+   FAIL  clocks       16 of 17 items passed, 3698 s
+         fail pending/*: nothing fails under the pending row humpback_plt:clocks: remove the row
+   OPEN  ir           0 of 2 items passed, 4495 s
+         fail drop/VSS: 3.4559 % (at most 3), 24.2 mV at u_bank_field/u_bank_b0/u_macro (8.9, 21.6)
+         fail drop/VDD: 3.3349 % (at most 3), 23.3 mV at u_bank_field/u_bank_b3/u_macro (77.156, 21.984)
+   PASS  routing      7 of 7 items passed, 4713 s
+   SIGNOFF FAIL humpback_plt (not signed off): 24 passed; failed: clocks, electrical; open: ir, slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Slew, port skew and hold now pass, and the electrical and clocks rows
+are removed from ``signoff/pending``. The clock report of the final
+database gives core_clk registers from 403.2 to 497.1 ps (mean 427.1),
+port registers from 411.3 to 454.1 ps and the SRAM clock pins from 420.0
+to 488.5 ps. Power is 174.9 mW. ``runs/signoff.csv`` holds run V's
+figures.
+
+==============================  =================  =================
+Check                           Run U              Run V
+==============================  =================  =================
+Setup WNS, func SS              -22.3 ps (125)     -12.3 ps (53)
+Hold WNS, func FF               -11.6 ps (84)      +9.9 ps
+Slew over 320 ps, SS            17 pins            met
+Port skew, core_clk, SS         58.6 ps            met (27 ps)
+Clock-pin slew, TT              met                met
+Static drop, VDD / VSS          3.33% / 3.46%      3.33% / 3.46%
+Detailed routing, DRC, LVS      met                met
+Power (estimate)                174.8 mW           174.9 mW
+==============================  =================  =================
+
+The worst setup path runs from ``cf_ready`` (500 ps budget) through a
+40 ps hold buffer and a 40-load fanout buffer to the output buffer's
+``prefetch`` registers. The worst register path at the final stage's
+extraction (-9.0 ps) runs from the lifting unit's ``product[165]``,
+clocked at 500.4 ps, to the bucket accumulator's working registers,
+clocked at 393.4 ps, so about 107 ps of it is clock skew.
+
+6. What stays open
+==================
+
+- Setup, -12.3 ps at SS on 53 endpoints. Next: hold buffers off the
+  ``cf_ready`` paths (the port registers moved earlier, so hold there has
+  room), and the skew between the lifting unit and the bucket accumulator.
+- Static drop, 3.46% and 3.33%. Next: the feed-row M6 pairs of section 4
+  in the grid stage, judged by a global route with no overflow, then a
+  run from the grid stage.
+- The clock and slew repeaters run in the ECO; the clock repeaters belong
+  in the tree stage, before the balance.
+- Run V is not a clean rebuild: its stages up to global routing are run
+  U's, held by content stamps. Release 1.0 is not made.
