@@ -64,7 +64,7 @@ $(eval $(call content_stamp,cts,flow/load.tcl flow/clock_groups.tcl flow/split_g
 $(eval $(call content_stamp,grt,flow/load.tcl flow/leaf_buffers.tcl flow/global_route.tcl $(FLOW_BUILD)/5_cts.odb $(SDC_FILES)))
 # The routing stage holds the ECO, which runs in the router's own process
 # (flow/eco.tcl), and it reads the SDC for the repair.
-$(eval $(call content_stamp,route,flow/load.tcl flow/detail_route.tcl flow/eco.tcl flow/clock_repeaters.tcl flow/port_clock.tcl flow/slew_repeaters.tcl $(FLOW_BUILD)/5_1_grt.odb $(SDC_FILES)))
+$(eval $(call content_stamp,route,flow/load.tcl flow/detail_route.tcl flow/eco.tcl flow/clock_repeaters.tcl flow/port_clock.tcl flow/capture_skew.tcl flow/slew_repeaters.tcl $(FLOW_BUILD)/5_1_grt.odb $(SDC_FILES)))
 FINAL_INPUT := $(FLOW_BUILD)/5_route.odb
 $(eval $(call content_stamp,final,flow/load.tcl flow/final.tcl $(FINAL_INPUT) $(SDC_FILES)))
 

@@ -135,6 +135,16 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
         } else {
             puts [join $message "\n"]
         }
+        # Capture registers that miss setup behind an early clock and have
+        # slack on the paths they launch take their clock one buffer later
+        # (flow/capture_skew.tcl), before repair, so that hold repair sees
+        # the new clock.
+        source flow/capture_skew.tcl
+        if {[catch {capture_skew::run $block} message]} {
+            puts "capture skew: stopped with an error, no change kept beyond this point: $message"
+        } else {
+            puts [join $message "\n"]
+        }
     }
 
     # As at placement and global routing, nets are held to 40 loads and
