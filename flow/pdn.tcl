@@ -87,6 +87,94 @@ add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
 # ----------------------------------------------------------------------------
+# M6 pairs beside the feed rows of the bank field
+# ----------------------------------------------------------------------------
+# Each feed point of the bank field carries about 17 mA, against 1 to 5 mA
+# in the logic. In run U the drop there rose by about 6 mV within 8 um of
+# the feed rows, where the feed strap and one M6 pair carry all of it, so a
+# second M6 pair 4 um to each side of the feed-row pair shares that current.
+# It takes the core grid's vias at its crossings with the M5 and M7 straps,
+# and is drawn here because pdngen has no stripe limited to a region.
+# Measured by sign-off's static IR check on a copy of run U's final
+# database with the pairs added (R20, section 4): 3.456% to 2.838% on VSS
+# and 3.335% to 2.755% on VDD, with M6 power tracks at 22.9%.
+proc most_used {counts} {
+    set best {}
+    set best_count 0
+    dict for {key count} $counts {
+        if {$count > $best_count} {
+            set best $key
+            set best_count $count
+        }
+    }
+    return $best
+}
+
+set field_x1 0
+set field_y1 0
+foreach inst [$block getInsts] {
+    if {[string match u_bank_field/* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        set field_x1 [expr {max($field_x1, [[$inst getBBox] xMax])}]
+        set field_y1 [expr {max($field_y1, [[$inst getBBox] yMax])}]
+    }
+}
+set fill_x1    [expr {$field_x1 + round($m6_pitch * $dbu)}]
+set fill_y1    [expr {$field_y1 + round($m6_pitch * $dbu)}]
+set fill_shift [expr {round($m6_pitch / 2.0 * $dbu)}]
+set layer_m6   [$tech findLayer M6]
+
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps [dict create M5 {} M6 {} M7 {}]
+    set vias_m5 [dict create]
+    set vias_m6 [dict create]
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL"} {
+                    continue
+                }
+                switch [[$via getBottomLayer] getName] {
+                    M5 { dict incr vias_m5 $via }
+                    M6 { dict incr vias_m6 $via }
+                }
+                continue
+            }
+            set layer_name [[$box getTechLayer] getName]
+            if {[dict exists $straps $layer_name]} {
+                dict lappend straps $layer_name [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+    }
+    set via_m5 [most_used $vias_m5]
+    set via_m6 [most_used $vias_m6]
+
+    set fill [odb::dbSWire_create $net ROUTED]
+    foreach strap [dict get $straps M6] {
+        lassign $strap x0 y0 x1 y1
+        set y0 [expr {$y0 + $fill_shift}]
+        set y1 [expr {$y1 + $fill_shift}]
+        set x1 [expr {min($x1, $fill_x1)}]
+        set centre_um [expr {($y0 + $y1) / 2.0 / $dbu}]
+        set from_feed_row [expr {abs(fmod($centre_um - $feed_row + $feed_pitch / 2.0, $feed_pitch) - $feed_pitch / 2.0)}]
+        if {$y1 > $fill_y1 || $x1 <= $x0 || $from_feed_row > $m6_pitch / 2.0 + $m6_width} {
+            continue
+        }
+        odb::dbSBox_create $fill $layer_m6 $x0 $y0 $x1 $y1 STRIPE
+        set centre [expr {($y0 + $y1) / 2}]
+        foreach {layer_name via} [list M5 $via_m5 M7 $via_m6] {
+            foreach cross [dict get $straps $layer_name] {
+                lassign $cross cx0 cy0 cx1 cy1
+                if {$cy0 <= $y0 && $cy1 >= $y1 && $cx0 >= $x0 && $cx1 <= $x1} {
+                    odb::dbSBox_create $fill $via [expr {($cx0 + $cx1) / 2}] $centre STRIPE
+                }
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Track share on M6 and M7
 # ----------------------------------------------------------------------------
 # A track is taken when a wire on it would touch a strap or break the
