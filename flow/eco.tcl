@@ -14,13 +14,24 @@ set dbu [$block getDbUnitsPerMicron]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
-set ::clock_tree_built 1
-read_sdc constraints/humpback_plt_func.sdc
-set_propagated_clock [all_clocks]
-
-# Scan enable is left free, as in the tree stage, so that hold repair also
-# covers the shift paths.
-unset_case_analysis [get_ports scan_en]
+# The constraints are read once the routed wires' parasitics are in (pass
+# 1, below). The port budgets count from the register whose clock arrives
+# nearest the mean (at_mean_arrival of the sign-off installation's SDC
+# helper), and that register is chosen when the SDC is read. Read on the
+# routed database before extraction, with no wire, it was
+# u_query_pipe/tag[67] in run W, while the final database with its
+# extracted wires gives u_query_pipe/u_bucket_accumulator/.../ud_reg[168]:
+# the ECO ended at -0.7 ps, and the same database read -4.7 ps with the
+# constraints read after the parasitics and -16.0 ps in the final stage,
+# which read them before (R21, section 4).
+proc eco_constraints {} {
+    set ::clock_tree_built 1
+    read_sdc constraints/humpback_plt_func.sdc
+    set_propagated_clock [all_clocks]
+    # Scan enable is left free, as in the tree stage, so that hold repair
+    # also covers the shift paths.
+    unset_case_analysis [get_ports scan_en]
+}
 
 # ----------------------------------------------------------------------------
 # Parasitics of the routed wires
@@ -85,6 +96,7 @@ set pass_log {}
 for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     if {$pass == 1} {
         eco_extract $eco_spef(1)
+        eco_constraints
         set before [eco_figures]
         set figures $before
         puts [format "eco input: setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d" {*}$before]

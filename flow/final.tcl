@@ -27,9 +27,6 @@ write_verilog -remove_cells $physical_masters $::env(FLOW_BUILD)/6_final.v
 # ----------------------------------------------------------------------------
 # Timing on extracted parasitics
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_sdc constraints/humpback_plt_func.sdc
-set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(FLOW_BUILD)/6_final.spef
@@ -38,6 +35,13 @@ write_spef $::env(FLOW_BUILD)/6_final.spef
 # the same parasitics.
 read_spef -corner slow $::env(FLOW_BUILD)/6_final.spef
 read_spef -corner fast $::env(FLOW_BUILD)/6_final.spef
+
+# The constraints follow the parasitics, as in sign-off, since the register
+# that the port budgets count from is chosen by its clock arrival when they
+# are read (flow/eco.tcl, R21 section 4).
+set ::clock_tree_built 1
+read_sdc constraints/humpback_plt_func.sdc
+set_propagated_clock [all_clocks]
 
 set report $::env(FLOW_BUILD)/6_final_timing.rpt
 report_clock_skew -setup > $report
