@@ -47,6 +47,8 @@ U    c454657  clock tree     -43.9     -5,269    +7.6                           
 U    c454657  GR repair      -23.9     -1,840    -45.5      none                                  R19
 U    02e2e7f  GDS            -19.5     -831      -11.6      none      0    173,179  25,230        R19
 V    aa64dc3  GDS            -9.0      -173      +9.9       none      0    173,681  25,268        R20
+W    8a4e852  global route   -44.4     -8,893    -28.3      none                                  R21
+W    8a4e852  GDS            -16.0     -307      +9.3       none      0    174,114  25,316        R21
 ===  =======  =============  ========  ========  =========  ========  ===  =======  ============  ========
 
 Run A kept SLVT in synthesis (39.1%, over the 32% limit) and was not placed.
@@ -104,6 +106,10 @@ Run V is run U from its global-route database on, with the ECO in up to
 three passes on extracted wires, the port-register clock step and slew
 repeaters; two starts of its routing stage stopped in the ECO, and its
 GDS row is the final stage's figures of the third (R20).
+Run W rebuilt the stages from the power grid on (M6 pairs beside the bank
+field's feed rows) with the capture-clock step in the ECO; its GDS row is
+the final stage's figures, whose port budgets count from another register
+than sign-off's (sign-off: setup -1.4 ps, R21).
 Run D is a cut-down copy of the clock-tree stage (the tree without repair)
 followed by global routing; its timing is after the tree.
 
