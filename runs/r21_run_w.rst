@@ -193,9 +193,13 @@ read.
   in the routing stage (R17, R18), the tree's field-buffer copies (R19),
   the ECO in passes on extracted wires (R20), later capture clocks and
   the feed-row grid's new placement (this run). The constraint reading of
-  section 4 is changed in the ECO and the final stage (``7063478``) and
-  a routing stage with it was started on run W's global-route database;
-  it has no sign-off yet.
+  section 4 is changed in the ECO and the final stage (``7063478``). A
+  routing stage with it, on run W's global-route database, started at
+  15:51 beside run W's sign-off and was killed by the kernel's
+  out-of-memory killer at 16:49 in its first ECO pass (26 GB, while
+  sign-off's checks ran); the sign-off run was not touched. It was
+  started again at 17:02 on the otherwise idle machine and has no result
+  in this record.
 - The tree and global-route stages still choose the port budgets'
   register before any wire is estimated (section 4).
 - Release 1.0 is not made: run W rebuilt the stages from the grid on,
