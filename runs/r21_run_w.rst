@@ -204,3 +204,23 @@ read.
   register before any wire is estimated (section 4).
 - Release 1.0 is not made: run W rebuilt the stages from the grid on,
   not from an empty build, and setup still misses.
+
+7. The routing stage at ``7063478`` (started again at 17:02)
+============================================================
+
+Its first detailed route repeated run W's. Its ECO, reading the
+constraints after extraction, gave by 18:15 (figures as in section 3):
+
+.. code-block:: text
+
+   eco input: setup -43.8 / -2374.1 ps, hold fast -33.6 / -2588.1 ps, hold slow -23.7 ps, slew 498, cap 0
+   capture skew: 404 registers under 15.0 ps of setup slack; 299 moved to 141 new buffers; kept: 12 by launch slack, 88 by hold slack, 5 by port skew, 0 with no buffer or gate as driver, 0 over the limit of 800
+   eco pass 1: 3347 cells new, resized or moved, 6921 nets touched
+   eco pass 2 input: setup -42.5 / -1167.4 ps, hold fast -12.7 / -260.9 ps, hold slow 7.6 ps, slew 8, cap 0
+   eco pass 2: 351 cells new, resized or moved, 736 nets touched
+
+Pass 2 starts 10.4 ps worse than run W's (-32.1 ps), so counting the
+port budgets from the register that sign-off uses does not by itself
+close setup; the worst path of this pass was not read. The stage was
+still running when this record was written and has no final figure or
+sign-off here.
