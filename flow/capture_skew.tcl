@@ -23,12 +23,26 @@
 #     slack, so that no hold miss is made, and
 #   - a register on a port path stays within `port_target_ps` of the mean
 #     latest arrival of its clock's registers (the specification's port
-#     skew of 50 ps).
+#     skew of 50 ps). The 25 ps lie 10 ps inside the margin at which the
+#     port-clock step moves a late port register back (flow/port_clock.tcl);
+#     at 15 ps the configuration receiver's slice_count registers, 21 ps
+#     before the mean and 37 ps behind their leaf buffer's input, stayed.
 # The delay of the new buffer is taken as the present delay from the input
 # of the driving buffer to the register's clock pin. Registers of one
 # driver move together onto one new buffer, placed at their centre; the
 # ECO's legalization moves it to a free site. Timing must be loaded with the
 # routed wires' parasitics. Returns report lines, the last one a summary.
+#
+# The launch and hold conditions count each path with the shifts of both
+# of its registers, so that registers that move together keep the paths
+# between them. A counter's bits reach each other on short paths: on run
+# X's final database, judged one register at a time, the configuration
+# receiver's slice_count[8] kept 9.2 ps of hold slack after its own move, on
+# paths from other slice_count bits that move with it, and so stayed; its
+# neighbours stayed behind the port target of 15 ps; and those registers
+# were the worst setup endpoints behind cf_ready at sign-off (R22, R23). A
+# path is read from the worst `path_count` paths of each pin; when a pin
+# has more, a register that the last of them does not clear stays.
 
 namespace eval capture_skew {}
 
@@ -39,8 +53,53 @@ proc capture_skew::number {value} {
     return 1e30
 }
 
+# The cell of a path's start or end pin, or "" for a port
+proc capture_skew::cell_of {pin} {
+    if {[get_property $pin is_port]} {
+        return ""
+    }
+    return [get_full_name [get_cells -of_objects $pin]]
+}
+
+# The least slack over the worst `count` paths of `kind` (min or max) to
+# (`direction` to) or from (from) `pin`, each path's slack changed by the
+# shifts of its two registers in the dict `shifts`: an endpoint that moves
+# later gains its shift on setup and loses it on hold, a startpoint the
+# reverse. Returns 1e30 when there is no path.
+proc capture_skew::shifted_slack {pin direction kind shifts count} {
+    if {$direction eq "to"} {
+        set ends [find_timing_paths -to $pin -path_delay $kind \
+            -group_path_count $count -endpoint_path_count $count]
+    } else {
+        set ends [find_timing_paths -from $pin -path_delay $kind \
+            -group_path_count $count -endpoint_path_count 1]
+    }
+    set sign [expr {$kind eq "max" ? 1.0 : -1.0}]
+    set least 1e30
+    set last 1e30
+    foreach path_end $ends {
+        set slack [number [get_property $path_end slack]]
+        set start [cell_of [get_property $path_end startpoint]]
+        set end   [cell_of [get_property $path_end endpoint]]
+        set start_shift [expr {[dict exists $shifts $start] ? [dict get $shifts $start] : 0.0}]
+        set end_shift   [expr {[dict exists $shifts $end] ? [dict get $shifts $end] : 0.0}]
+        set least [expr {min($least, $slack + $sign * ($end_shift - $start_shift))}]
+        set last $slack
+    }
+    if {[llength $ends] >= $count} {
+        # Paths beyond the last read have at least its slack and may lose
+        # the whole shift of their endpoint or startpoint.
+        set most 0.0
+        dict for {name shift} $shifts {
+            set most [expr {max($most, $shift)}]
+        }
+        set least [expr {min($least, $last - $most)}]
+    }
+    return $least
+}
+
 proc capture_skew::run {block {threshold_ps 15.0} {launch_margin_ps 20.0} {hold_margin_ps 10.0} \
-        {port_target_ps 15.0} {gate_delay_ps 35.0} {limit 800}} {
+        {port_target_ps 25.0} {gate_delay_ps 35.0} {limit 800} {path_count 40}} {
     set macro_names {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
     set buffer_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
     set lines {}
@@ -67,22 +126,13 @@ proc capture_skew::run {block {threshold_ps 15.0} {launch_margin_ps 20.0} {hold_
         set mean($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
     }
 
-    # Registers on port paths, found as flow/port_clock.tcl finds them
-    set port_patterns {pt_* cf_* ahb_*}
-    set port_inputs  [get_ports -filter "direction == input" $port_patterns]
-    set port_outputs [get_ports -filter "direction == output" $port_patterns]
-    set port_cells [dict create]
-    foreach pin [concat \
-            [get_fanout -from $port_inputs -flat -endpoints_only -trace_arcs enabled] \
-            [get_fanin -to $port_outputs -flat -startpoints_only -trace_arcs enabled]] {
-        if {[get_property $pin is_port]} {
-            continue
-        }
-        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
-    }
+    # Registers on port paths (flow/port_clock.tcl, sourced by the ECO)
+    set port_cells [port_clock::port_cells]
 
     # Candidates and the reasons the others stay
     set groups [dict create]
+    set candidates [dict create]
+    set dropped_for [dict create]
     set failing 0
     set kept [dict create launch 0 hold 0 port 0 driver 0 limit 0]
     set chosen 0
@@ -123,21 +173,48 @@ proc capture_skew::run {block {threshold_ps 15.0} {launch_margin_ps 20.0} {hold_
             dict incr kept driver
             continue
         }
-        set launch 1e30
-        foreach out_pin [get_pins -quiet -of_objects $cell -filter "direction == output"] {
-            set launch [expr {min($launch, [number [get_property $out_pin slack_max]])}]
-        }
-        if {$launch < $shift + $launch_margin_ps} {
-            dict incr kept launch
-            continue
-        }
-        set hold [number [get_property $data_pin slack_min]]
-        if {$hold < $shift + $hold_margin_ps} {
-            dict incr kept hold
-            continue
-        }
         if {[dict exists $port_cells $cell_name] && $arrival + $shift > $mean($clock) + $port_target_ps} {
             dict incr kept port
+            continue
+        }
+        dict set candidates $cell_name [list $iterm $inst $master $shift $setup \
+            [[$driver getInst] getName] $data_pin $clock_pin]
+    }
+
+    # Launch and hold with the shifts of every register that is to move,
+    # until no more registers drop out
+    set shifts [dict create]
+    dict for {cell_name candidate} $candidates {
+        dict set shifts $cell_name [lindex $candidate 3]
+    }
+    for {set round 0} {$round < 8} {incr round} {
+        set dropped 0
+        dict for {cell_name candidate} $candidates {
+            if {![dict exists $shifts $cell_name]} {
+                continue
+            }
+            lassign $candidate iterm inst master shift setup driver_name data_pin clock_pin
+            set launch [shifted_slack $clock_pin from max $shifts $path_count]
+            if {$launch < $launch_margin_ps} {
+                dict unset shifts $cell_name
+                dict set dropped_for $cell_name launch
+                incr dropped
+                continue
+            }
+            set hold [shifted_slack $data_pin to min $shifts $path_count]
+            if {$hold < $hold_margin_ps} {
+                dict unset shifts $cell_name
+                dict set dropped_for $cell_name hold
+                incr dropped
+            }
+        }
+        if {$dropped == 0} {
+            break
+        }
+    }
+    dict for {cell_name candidate} $candidates {
+        if {![dict exists $shifts $cell_name]} {
+            dict incr kept [dict get $dropped_for $cell_name]
             continue
         }
         if {$chosen >= $limit} {
@@ -145,7 +222,8 @@ proc capture_skew::run {block {threshold_ps 15.0} {launch_margin_ps 20.0} {hold_
             continue
         }
         incr chosen
-        dict lappend groups [[$driver getInst] getName] [list $iterm $inst $master $shift $setup]
+        lassign $candidate iterm inst master shift setup driver_name
+        dict lappend groups $driver_name [list $iterm $inst $master $shift $setup]
     }
 
     # One new buffer for each driver's moved registers

@@ -104,14 +104,14 @@ write_spef $flow_build/5_3_eco.spef
 read_spef -corner slow $flow_build/5_3_eco.spef
 read_spef -corner fast $flow_build/5_3_eco.spef
 set after [eco_figures]
-puts [format "eco result: setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d" {*}$after]
+puts [format "eco result: $eco_figure_format" {*}$after]
 
 set channel [open $flow_build/5_3_eco_passes.txt a]
-puts $channel [format "%-5s %10.1f %12.1f %10.1f %12.1f %10.1f %6d %4d" result {*}$after]
+puts $channel [format "%-5s %10.1f %12.1f %10.1f %12.1f %10.1f %6d %4d %9.1f %10.1f" result {*}$after]
 close $channel
 
 set stats [open $flow_build/5_3_eco.txt w]
-foreach label {setup_wns_ps setup_tns_ps hold_wns_fast_ps hold_tns_fast_ps hold_wns_slow_ps slew_violations cap_violations} \
+foreach label {setup_wns_ps setup_tns_ps hold_wns_fast_ps hold_tns_fast_ps hold_wns_slow_ps slew_violations cap_violations port_late_ps port_early_ps} \
         value_before $before value_after $after {
     puts $stats [format "%-20s %12.1f %12.1f" $label $value_before $value_after]
 }

@@ -46,7 +46,16 @@ proc eco_extract {spef} {
     read_spef -corner fast $spef
 }
 
+# Port skew is judged at the slow corner, as sign-off's worst case: the
+# latest port register's distance after its clock's mean latest arrival, and
+# the earliest one's before it. The port-clock step moves a port register
+# that is more than `eco_port_margin` ps late (flow/port_clock.tcl), 15 ps
+# inside the specification's 50 ps.
+source flow/port_clock.tcl
+set eco_port_margin 35.0
+
 proc eco_figures {} {
+    lassign [port_clock::spread] late late_name early early_name
     return [list \
         [sta::worst_slack -max -corner slow] \
         [sta::total_negative_slack -max -corner slow] \
@@ -54,13 +63,21 @@ proc eco_figures {} {
         [sta::total_negative_slack -min -corner fast] \
         [sta::worst_slack -min -corner slow] \
         [sta::max_slew_violation_count] \
-        [sta::max_capacitance_violation_count]]
+        [sta::max_capacitance_violation_count] \
+        $late $early]
+}
+
+proc eco_port_met {figures} {
+    return [expr {[lindex $figures 7] <= $::eco_port_margin}]
 }
 
 proc eco_met {figures} {
     lassign $figures setup_wns setup_tns hold_fast hold_fast_tns hold_slow slew cap
-    return [expr {$setup_wns >= 0 && $hold_fast >= 0 && $hold_slow >= 0 && $slew == 0 && $cap == 0}]
+    return [expr {$setup_wns >= 0 && $hold_fast >= 0 && $hold_slow >= 0 && $slew == 0 && $cap == 0
+        && [eco_port_met $figures]}]
 }
+
+set eco_figure_format "setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d, port registers %.1f ps late / %.1f ps early"
 
 # Every cell's place and every net's pins as routed, so that the nets that
 # repair touches can be listed
@@ -86,29 +103,52 @@ proc cell_place {inst} {
 # buffers left 17 pins over the slew limit (R19). So the ECO runs in passes:
 # each extracts the routed wires, repairs on them, legalizes the changed
 # cells and routes only the nets it touched. A pass starts only while the
-# extracted figures miss a limit, and there are at most three.
-set eco_passes 3
+# extracted figures miss a limit, and there are at most five.
+#
+# In run X, u_close_unit/forward_post, the last register of scan chain 0,
+# behind the tree stage's balance buffer under clkbuf_5_18__f_core_clk_regs,
+# stood 54.5 ps after the mean on the first pass's extracted wires and
+# 59.2 ps after it at sign-off. The port-clock step ran in the first pass
+# only and took only the pt_, cf_ and ahb_ ports, so it never judged that
+# register (R23). The step now takes the scan ports as sign-off does and
+# runs in every pass, and a pass also starts while a port register is more
+# than `eco_port_margin` late. The clock steps of a pass change the tree on
+# estimated wires, and its legalization and routing move the new buffers
+# and give their nets real wires, so the last pass can still leave a port
+# register late. The ECO therefore ends with closing rounds: after the last
+# pass, while the extracted wires leave a port register more than
+# `eco_port_margin` late, a round moves it (flow/port_clock.tcl), repairs
+# hold, legalizes and routes the change, at most twice. Nothing after a
+# closing round touches a clock net, and the routing stage's final
+# extraction reports the port registers' spread.
+set eco_passes 5
+set eco_port_rounds 2
 set eco_spef(1) $flow_build/5_3_eco_input.spef
 set changed_cells 0
 array set touched {}
 set pass_log {}
 
-for {set pass 1} {$pass <= $eco_passes} {incr pass} {
+for {set pass 1} {$pass <= $eco_passes + $eco_port_rounds} {incr pass} {
+    set kind [expr {$pass <= $eco_passes ? "repair" : "port"}]
     if {$pass == 1} {
         eco_extract $eco_spef(1)
         eco_constraints
         set before [eco_figures]
         set figures $before
-        puts [format "eco input: setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d" {*}$before]
+        puts [format "eco input: $eco_figure_format" {*}$before]
     } else {
         set eco_spef($pass) $flow_build/5_3_eco_pass$pass.spef
         eco_extract $eco_spef($pass)
         set figures [eco_figures]
-        puts [format "eco pass %d input: setup %.1f / %.1f ps, hold fast %.1f / %.1f ps, hold slow %.1f ps, slew %d, cap %d" $pass {*}$figures]
+        puts [format "eco pass %d (%s) input: $eco_figure_format" $pass $kind {*}$figures]
     }
     lappend pass_log [list $pass $figures]
-    if {[eco_met $figures]} {
+    if {$kind eq "repair" && [eco_met $figures]} {
         puts "eco pass $pass: every limit met on the extracted wires, no repair"
+        break
+    }
+    if {$kind eq "port" && [eco_port_met $figures]} {
+        puts "eco pass $pass: every port register within $eco_port_margin ps of its clock's mean, no closing round"
         break
     }
 
@@ -141,22 +181,28 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     if {$pass == 1} {
         source flow/clock_repeaters.tcl
         puts [join [clock_repeaters::run $block 75 45 20 150] "\n"]
-        source flow/port_clock.tcl
-        if {[catch {port_clock::run $block} message]} {
-            puts "port clock: stopped with an error, no change kept beyond this point: $message"
-        } else {
-            puts [join $message "\n"]
-        }
-        # Capture registers that miss setup behind an early clock and have
-        # slack on the paths they launch take their clock one buffer later
-        # (flow/capture_skew.tcl), before repair, so that hold repair sees
-        # the new clock.
+    }
+    # Capture registers that miss setup behind an early clock and have
+    # slack on the paths they launch take their clock one buffer later
+    # (flow/capture_skew.tcl), in every repair pass, since repair and
+    # routing bring new endpoints under the threshold. In run X the step ran
+    # in the first pass only, and the worst endpoints at sign-off were the
+    # configuration receiver's slice_count registers behind cf_ready,
+    # 21 ps before the mean (R22, R23). Port clocks follow, so that a
+    # register that a capture move made late is moved back. Both run before
+    # repair, so that hold repair sees the new clocks.
+    if {$kind eq "repair"} {
         source flow/capture_skew.tcl
         if {[catch {capture_skew::run $block} message]} {
             puts "capture skew: stopped with an error, no change kept beyond this point: $message"
         } else {
             puts [join $message "\n"]
         }
+    }
+    if {[catch {port_clock::run $block $eco_port_margin} message]} {
+        puts "port clock: stopped with an error, no change kept beyond this point: $message"
+    } else {
+        puts [join $message "\n"]
     }
 
     # As at placement and global routing, nets are held to 40 loads and
@@ -167,7 +213,12 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     # the 17 pins over the limit in pass 2, and in pass 3 it stopped the
     # stage (RSZ-0074, no global route to 14 of a net's 15 pins).
     set repair_errors {}
-    if {$pass == 1} {
+    if {$kind eq "port"} {
+        # A closing round repairs hold only.
+        if {[catch {repair_timing -hold -hold_margin 10} message]} {
+            lappend repair_errors "hold repair: $message"
+        }
+    } elseif {$pass == 1} {
         set_max_fanout 40 [current_design]
         unset_case_analysis [get_ports scan_mode]
         repair_design -slew_margin 10 -cap_margin 10
@@ -192,7 +243,8 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     # of its own (GlobalRouter::getPinGridPositions under BufferMove).
     # An error in a later pass's repair ends the passes once the changes
     # made so far are routed.
-    if {$pass == 1} {
+    if {$kind eq "port"} {
+    } elseif {$pass == 1} {
         repair_timing -setup -setup_margin 5 -repair_tns 5 -skip_last_gasp
         repair_timing -hold -hold_margin 10
     } else {
@@ -268,7 +320,13 @@ for {set pass 1} {$pass <= $eco_passes} {incr pass} {
     # (GRT-0116).
     global_route -end_incremental -allow_congestion
     if {$pass_cells == 0 && [array size pass_touched] == 0} {
-        puts "eco pass $pass: repair changed nothing; passes stop"
+        if {$kind eq "repair" && $pass < $eco_passes} {
+            # The closing rounds still judge the port registers.
+            puts "eco pass $pass: repair changed nothing; repair passes stop"
+            set pass $eco_passes
+            continue
+        }
+        puts "eco pass $pass: nothing changed; passes stop"
         break
     }
 
@@ -289,10 +347,10 @@ puts $channel [join [lsort [array names touched]] "\n"]
 close $channel
 
 set channel [open $flow_build/5_3_eco_passes.txt w]
-puts $channel [format "%-5s %10s %12s %10s %12s %10s %6s %4s" pass setup_wns setup_tns hold_fast hold_f_tns hold_slow slew cap]
+puts $channel [format "%-5s %10s %12s %10s %12s %10s %6s %4s %9s %10s" pass setup_wns setup_tns hold_fast hold_f_tns hold_slow slew cap port_late port_early]
 foreach entry $pass_log {
     lassign $entry number figures
-    puts $channel [format "%-5s %10.1f %12.1f %10.1f %12.1f %10.1f %6d %4d" $number {*}$figures]
+    puts $channel [format "%-5s %10.1f %12.1f %10.1f %12.1f %10.1f %6d %4d %9.1f %10.1f" $number {*}$figures]
 }
 close $channel
 

@@ -37,11 +37,11 @@ proc port_clock::pin_of {iterm} {
     return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-proc port_clock::run {block {margin_ps 35.0} {target_ps 15.0}} {
+# Registers by clock as {pin clock arrival}, with the mean latest arrival of
+# each clock's registers in the array named by `mean_name`
+proc port_clock::registers {mean_name} {
+    upvar $mean_name mean
     set macro_names {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
-    set lines {}
-
-    # Registers by clock, with their latest arrival
     set arrivals [dict create]
     set register_pins {}
     foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -58,9 +58,21 @@ proc port_clock::run {block {margin_ps 35.0} {target_ps 15.0}} {
         dict lappend arrivals $clock $arrival
         lappend register_pins [list $pin $clock $arrival]
     }
+    dict for {clock values} $arrivals {
+        set mean($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+    return $register_pins
+}
 
-    # Registers on port paths, found as the clock report finds them
-    set port_patterns {pt_* cf_* ahb_*}
+# Registers on port paths, as a dict keyed by cell name. Sign-off counts
+# every port with a budget, the scan ports too: in run X it found
+# u_close_unit/forward_post, the last register of scan chain 0, 59.2 ps late
+# on the path to scan_out[0], while this step, which then took only the pt_,
+# cf_ and ahb_ ports, never judged it (R22, R23). Scan enable and test mode
+# are held by case analysis in sign-off's modes and the resets reach only
+# their synchronizers' first stages.
+proc port_clock::port_cells {} {
+    set port_patterns {pt_* cf_* ahb_* scan_in* scan_out*}
     set port_inputs  [get_ports -filter "direction == input" $port_patterns]
     set port_outputs [get_ports -filter "direction == output" $port_patterns]
     set port_cells [dict create]
@@ -72,13 +84,61 @@ proc port_clock::run {block {margin_ps 35.0} {target_ps 15.0}} {
         }
         dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
     }
+    return $port_cells
+}
+
+# The worst port register on each side of its clock's mean latest arrival:
+# {late_ps late_register early_ps early_register}, late_ps being the most
+# that a port register arrives after the mean and early_ps the most that one
+# arrives before it. Timing must be loaded with the routed wires'
+# parasitics.
+proc port_clock::spread {} {
+    set register_pins [registers mean]
+    set port_cells [port_cells]
+    set late -1e30
+    set early -1e30
+    set late_name ""
+    set early_name ""
+    foreach entry $register_pins {
+        lassign $entry pin clock arrival
+        set cell_name [get_full_name [get_cells -of_objects $pin]]
+        if {![dict exists $port_cells $cell_name]} {
+            continue
+        }
+        if {$arrival - $mean($clock) > $late} {
+            set late [expr {$arrival - $mean($clock)}]
+            set late_name $cell_name
+        }
+        if {$mean($clock) - $arrival > $early} {
+            set early [expr {$mean($clock) - $arrival}]
+            set early_name $cell_name
+        }
+    }
+    if {$late_name eq ""} {
+        error "port clock: no port register found"
+    }
+    return [list $late $late_name $early $early_name]
+}
+
+proc port_clock::run {block {margin_ps 35.0} {target_ps 15.0}} {
+    set lines {}
+
+    # Registers by clock, with their latest arrival, and the registers on
+    # port paths
+    set register_pins [registers mean]
+    set port_cells [port_cells]
 
     # Late port registers, grouped by the buffer that drives their clock pin
     set groups [dict create]
-    dict for {clock values} $arrivals {
-        set mean($clock) [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    foreach clock [lsort [array names mean]] {
+        set count 0
+        foreach entry $register_pins {
+            if {[lindex $entry 1] eq $clock} {
+                incr count
+            }
+        }
         lappend lines [format "port clock: %s mean latest arrival %.1f ps over %d registers" \
-            $clock $mean($clock) [llength $values]]
+            $clock $mean($clock) $count]
     }
     set late 0
     foreach entry $register_pins {

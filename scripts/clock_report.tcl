@@ -59,10 +59,13 @@ foreach pin [all_registers -clock_pins -fall_clock [all_clocks]] {
     dict set falling_pins [get_full_name $pin] 1
 }
 
-# A port register is a flip-flop whose D pin a pt_, cf_ or ahb_ input reaches,
-# or whose output reaches such an output, through combinational logic alone.
-# Case analysis holds the functional mode, so scan paths do not count.
-set port_patterns {pt_* cf_* ahb_*}
+# A port register is a flip-flop whose D pin a pt_, cf_, ahb_ or scan_in
+# input reaches, or whose output reaches such an output or a scan_out,
+# through combinational logic alone, as sign-off counts them. Case analysis
+# holds the functional mode, so scan enable reaches no register, but the
+# last register of each scan chain drives its scan_out in that mode too,
+# and the functional constraints give the scan ports budgets.
+set port_patterns {pt_* cf_* ahb_* scan_in* scan_out*}
 set port_inputs  [get_ports -filter "direction == input" $port_patterns]
 set port_outputs [get_ports -filter "direction == output" $port_patterns]
 set port_cells {}
