@@ -38,7 +38,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 RUN_STAGE = cd $(PROJECT_ROOT) && $(STAGE_ENV) $(OPENROAD_RUN)
 
 .PHONY: all platform synth floorplan pdn scan global place picture check-floorplan ci-flow \
-	cts grt route vt size final gds handoff check-layout power-sources check-power-sources check-scan-final check-xstate-final signoff-run signoff check-scan check-xstate cases ci ci-vectors ci-function ci-early clean FORCE
+	cts grt route reroute vt final gds handoff check-layout power-sources check-power-sources check-scan-final check-xstate-final signoff-run signoff check-scan check-xstate cases ci ci-vectors ci-function ci-early clean FORCE
 all: gds
 
 # ----------------------------------------------------------------------------
@@ -65,13 +65,12 @@ $(eval $(call content_stamp,grt,flow/load.tcl flow/leaf_buffers.tcl flow/global_
 # The routing stage holds the ECO, which runs in the router's own process
 # (flow/eco.tcl), and it reads the SDC for the repair.
 $(eval $(call content_stamp,route,flow/load.tcl flow/detail_route.tcl flow/eco.tcl flow/clock_repeaters.tcl flow/port_clock.tcl flow/capture_skew.tcl flow/slew_repeaters.tcl $(FLOW_BUILD)/5_1_grt.odb $(SDC_FILES)))
-# Threshold swaps on the routed database, with no wire changed
-# (flow/eco_vt.tcl), read the routing stage's database and its extraction.
-$(eval $(call content_stamp,vt,flow/load.tcl flow/eco_vt.tcl flow/port_clock.tcl $(FLOW_BUILD)/5_route.odb $(FLOW_BUILD)/5_3_eco.spef $(SDC_FILES)))
-# Upsizing with the changed nets routed again (flow/eco_size.tcl), after the
-# threshold swaps.
-$(eval $(call content_stamp,size,flow/load.tcl flow/eco_size.tcl $(FLOW_BUILD)/5_4_vt.odb $(FLOW_BUILD)/5_3_eco.spef $(FLOW_BUILD)/5_3_eco_drc.rpt $(SDC_FILES)))
-FINAL_INPUT := $(FLOW_BUILD)/5_5_size.odb
+# A second detailed route of the whole design from the guides
+# (flow/reroute.tcl), then threshold swaps with no wire changed
+# (flow/eco_vt.tcl) on its extraction.
+$(eval $(call content_stamp,reroute,flow/load.tcl flow/reroute.tcl $(FLOW_BUILD)/5_route.odb))
+$(eval $(call content_stamp,vt,flow/load.tcl flow/eco_vt.tcl flow/port_clock.tcl $(FLOW_BUILD)/5_5_reroute.odb $(FLOW_BUILD)/5_5_reroute.spef $(SDC_FILES)))
+FINAL_INPUT := $(FLOW_BUILD)/5_6_vt.odb
 $(eval $(call content_stamp,final,flow/load.tcl flow/final.tcl $(FINAL_INPUT) $(SDC_FILES)))
 
 # ----------------------------------------------------------------------------
@@ -124,8 +123,8 @@ $(FLOW_BUILD)/4_place.odb: $(STAMPS)/place.sha
 cts:   $(FLOW_BUILD)/5_cts.odb
 grt:   $(FLOW_BUILD)/5_1_grt.odb
 route: $(FLOW_BUILD)/5_route.odb
-vt:    $(FLOW_BUILD)/5_4_vt.odb
-size:  $(FLOW_BUILD)/5_5_size.odb
+reroute: $(FLOW_BUILD)/5_5_reroute.odb
+vt:    $(FLOW_BUILD)/5_6_vt.odb
 final: $(FLOW_BUILD)/6_final.odb
 gds:   $(FLOW_BUILD)/6_final.gds
 
@@ -142,12 +141,12 @@ $(FLOW_BUILD)/5_route.odb: $(STAMPS)/route.sha
 	cd $(PROJECT_ROOT) && FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ROUTE_THREADS) \
 		$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/detail_route.tcl 2>&1 | tee $(FLOW_BUILD)/5_route.log
 
-$(FLOW_BUILD)/5_4_vt.odb: $(STAMPS)/vt.sha
-	$(RUN_STAGE) flow/eco_vt.tcl 2>&1 | tee $(FLOW_BUILD)/5_4_vt.log
-
-$(FLOW_BUILD)/5_5_size.odb: $(STAMPS)/size.sha
+$(FLOW_BUILD)/5_5_reroute.odb: $(STAMPS)/reroute.sha
 	cd $(PROJECT_ROOT) && FLOW_BUILD=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(ROUTE_THREADS) \
-		$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/eco_size.tcl 2>&1 | tee $(FLOW_BUILD)/5_5_size.log
+		$(OPENROAD) -exit -no_init -threads $(ROUTE_THREADS) flow/reroute.tcl 2>&1 | tee $(FLOW_BUILD)/5_5_reroute.log
+
+$(FLOW_BUILD)/5_6_vt.odb: $(STAMPS)/vt.sha
+	$(RUN_STAGE) flow/eco_vt.tcl 2>&1 | tee $(FLOW_BUILD)/5_6_vt.log
 
 $(FLOW_BUILD)/6_final.odb: $(STAMPS)/final.sha
 	cd $(PROJECT_ROOT) && FINAL_INPUT=$(FINAL_INPUT) $(STAGE_ENV) $(OPENROAD_RUN) flow/final.tcl \
