@@ -211,13 +211,27 @@ Before and after, for the figures that the issue names:
    routing violations      0                              0
    cells                   175,160                        175,252
 
-6. Open
+6. Slew step after sign-off
+===========================
+
+Commit ``e4ab1f6`` adds a step to the threshold stage: the driver of each
+pin over the slew limit takes its SLVT twin. ``make gds`` on run Y's build
+then redid only the threshold stage, the final stage and the GDS
+(17:41 to 17:51): one driver swapped (``g_magnitude[0].u_negate/_090_``,
+XOR2x2 LVT to SLVT), no pin over the limit on the flow's extraction, setup
++2.7 ps and hold +7.3 ps as before. ``signoff run --only electrical`` with
+its own ``--out`` on that final database (17:54 to 18:22): every electrical
+item passed, and the check failed only on the two slew rows of
+``signoff/pending``, which no longer matched a miss and are removed. The
+whole sign-off of this state has not been run; the figures of record stay
+those of section 5.
+
+7. Open
 =======
 
-- Slew, one pin (section 5). Next: the threshold stage also swaps the
-  driver of each pin over the slew limit, or a repeater goes on the net
-  before the second detailed route; either needs a run of the stages after
-  routing and a sign-off.
+- Slew, one pin in the whole sign-off (section 5); mended by the step of
+  section 6, which only ``signoff run --only electrical`` has judged. A
+  whole sign-off of commit ``e4ab1f6``'s state is the next run.
 - The routing stage's later passes judge pin swaps on nets without wire
   (section 3), so setup swings between passes; repair there should leave
   pin swaps and clones out. Its detailed routes of the changes left 16

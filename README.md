@@ -4,7 +4,7 @@ Humpback-PLT is the point-cloud attribute encoder of a volumetric-streaming SoC.
 
 ![Routed design of run Y, cells coloured by unit (blue query pipeline, green bank field, crossbar and arbiter, dark orange directory reader, walkers and sequencer, light orange close unit, purple output buffer, red fabric and configuration receiver, grey cells added by the flow without hierarchy; grey boxes are the SRAM macros, beige the notch, the bank channels and the corridor)](runs/r23_layout.png)
 
-The design is **not signed off**, and release 1.0 is not made. The figures of record are run Y's (R23): run X's stages up to global routing (commit `661dcae`, R22), then the routing stage at commit `6218149` and the two stages after it at commit `41379cb`, then `make signoff SIGNOFF_RECORD=--record` on that build with commit `41379cb` checked out (later commits change documents, records and the pending list). Every project step passed; `signoff run` ended `SIGNOFF FAIL` with 25 checks passed. Setup at SS is met (+1.06 ps), hold is met (+7.3 ps at FF), the port registers lie within 32.4 ps of the mean, the crossing check passes, and the static drop at SS 0.63 V passes (2.63% on VDD, 2.77% on VSS). The one miss is slew: one data pin at 323.7 ps against 320 ps, in both modes. The slack and clocks checks also failed because their pending rows, written for run X's misses, no longer matched a miss; the rows are removed. `runs/signoff.csv` holds run Y's figures.
+The design is **not signed off**, and release 1.0 is not made. The figures of record are run Y's (R23): run X's stages up to global routing (commit `661dcae`, R22), then the routing stage at commit `6218149` and the two stages after it at commit `41379cb`, then `make signoff SIGNOFF_RECORD=--record` on that build with commit `41379cb` checked out (later commits change documents, records and the pending list). Every project step passed; `signoff run` ended `SIGNOFF FAIL` with 25 checks passed. Setup at SS is met (+1.06 ps), hold is met (+7.3 ps at FF), the port registers lie within 32.4 ps of the mean, the crossing check passes, and the static drop at SS 0.63 V passes (2.63% on VDD, 2.77% on VSS). The one miss is slew: one data pin at 323.7 ps against 320 ps, in both modes. The slack and clocks checks also failed because their pending rows, written for run X's misses, no longer matched a miss; the rows are removed. `runs/signoff.csv` holds run Y's figures. After that run, commit `e4ab1f6` added a slew step to the threshold stage (the driver of a pin over the limit takes its SLVT twin); on run Y's build it swapped one driver, and `signoff run --only electrical` on the rebuilt final database passed every electrical item (R23, section 6). The whole sign-off of that state has not been run, so `signoff/pending` is empty but the design is not signed off.
 
 ## RTL freeze
 
@@ -23,7 +23,7 @@ The figures come from run Y (`runs/runs.rst`, R23): stages up to global routing 
 | Throughput on the sustained workload | at most 4,000 cycles per 1,000 points | 3,511 on the RTL; every bench run passes on the synthesized and the final netlist | signoff bench and gatesim on Y, R02 |
 | Core clock, setup at SS | 1.0 ns, 30 ps uncertainty, 5% OCV | met, +1.06 ps (TT +88.5 ps, FF +137.8 ps) | Y, R23 |
 | Hold | 8 ps uncertainty | met at every corner in both modes (+7.3 ps at FF) | Y |
-| Slew | 320 ps | missed on 1 pin: `u_update_divider/held_magnitude[22]` D at 323.7 ps at SS, both modes | Y, R23 |
+| Slew | 320 ps | missed on 1 pin in the whole run: `u_update_divider/held_magnitude[22]` D at 323.7 ps at SS, both modes; met at `e4ab1f6` by `signoff run --only electrical` alone | Y, R23 |
 | Clock skew, port registers | at most 50 ps from the mean | met, 32.4 ps at SS (346 port registers) | Y, R23 |
 | Clock-pin slew | at most 60 ps at TT | met | Y |
 | Clock-domain crossings | signoff | pass (8 of 8, in a whole run) | Y |
@@ -41,10 +41,10 @@ Run X's stages took about 5 hours 40 minutes from an empty build: synthesis and 
 
 ## What is closed and what is open
 
-Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); the bit-exact reference model and its studies (`model/`, `runs/model/`); the RTL (`rtl/`), frozen, with the two changes above; the testbench (`tb/`), with coverage and mutants passing and every mutant survivor answered by a test or a proof (R14); constraints for `func` and `shift` (`constraints/`); the seven-metal stack set-up (`flow/stack/make_stack.tcl`); the flow stages from synthesis to GDS, with the ECO in the routing stage, a second detailed route and the threshold swaps after it, and the hand-off views (`flow/`, `make handoff`, whose constraint and abstract checks pass on run Y); the floorplan, scan-shift and four-state checks; setup and hold at every corner; port-register skew; clock-pin slew; crossings; detailed routing without violation; DRC; LVS; static IR drop at SS; the outline goal.
+Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), design review (`doc/design_review.rst`) and integration notes (`doc/integration.rst`); the bit-exact reference model and its studies (`model/`, `runs/model/`); the RTL (`rtl/`), frozen, with the two changes above; the testbench (`tb/`), with coverage and mutants passing and every mutant survivor answered by a test or a proof (R14); constraints for `func` and `shift` (`constraints/`); the seven-metal stack set-up (`flow/stack/make_stack.tcl`); the flow stages from synthesis to GDS, with the ECO in the routing stage, a second detailed route and the threshold and slew swaps after it, and the hand-off views (`flow/`, `make handoff`, whose constraint and abstract checks pass on run Y); the floorplan, scan-shift and four-state checks; setup and hold at every corner; port-register skew; clock-pin slew; crossings; detailed routing without violation; DRC; LVS; static IR drop at SS; the outline goal.
 
-Open (misses stand in `signoff/pending`, with run Y's figures):
-- Slew: the data pin of the update divider's `held_magnitude[22]` at 323.7 ps at SS (limit 320 ps), in both modes. Its driver, an LVT XOR2x2, drives 35.6 fF of wire after the second detailed route; the routing stage's own extraction had no slew miss, and no stage after it repairs slew (R23, section 5).
+Open (`signoff/pending` is empty):
+- A whole sign-off of commit `e4ab1f6`'s state. Run Y's whole run missed slew on one data pin (the update divider's `held_magnitude[22]`, 323.7 ps at SS against 320 ps, behind an LVT XOR2x2 and 35.6 fF of wire after the second detailed route); the threshold stage's slew step of `e4ab1f6` swaps that driver, and only `signoff run --only electrical` has judged the result (R23, sections 5 and 6).
 - The routing stage's later ECO passes judge pin swaps on nets without wire, so setup swings between passes (-15.3 to -25.9 ps), and their detailed routes of the changes left 16 violations from the second pass on. The second detailed route of the whole design (44 minutes) and the threshold swaps after it close both, and a detailed route of a few nets in a process of its own does not work on this database (R23, sections 3 and 4).
 - Hold at FF is +7.3 ps, inside the flow's 10 ps margin: the threshold swaps moved it.
 - Global routing still has run X's 19 overflows at the first route, 12 of them over the bank field on M6, where the feed-row copies take tracks; the grid was not changed, and detailed routing cleared them (R22, R23).
@@ -63,4 +63,4 @@ The test command, which `.ci/run` calls, is:
 
 It regenerates the test vectors and compares them with the committed ones, runs `signoff run signoff/humpback_plt.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement with the floorplan and flow checks (each also shown to fail on a damaged copy), and runs `signoff run --early` on the placed database. The CI of commit `a33ef4f`, whose tested content is that of commit `ec8be01`, passed in 2,426 s; `.ci/run` from a fresh clone with an empty HOME took 2,395 s on the idle machine for commit `5d6cddc`. `.ci/run` from a fresh clone of commit `fdfdf78` (the grid of `6ec71b3`; later commits change documents only) with an empty HOME, on the otherwise idle machine, passed (4 passed, 0 failed) in 2,647 s. `.ci/run` from a fresh clone of commit `6759273` (run U's flow and records) with an empty HOME, on a machine otherwise idle, passed (4 passed, 0 failed) in 2,565 s. The CI of commit `83a3a2f` (run V's records) passed in 2,615 s, and the CI of commit `a55c5fb` (run X's records) in 3,270 s. All are over the aim of 20 minutes. Synthesis (5 minutes) and global placement (about 25 minutes at eight threads) take most of it. No change that keeps every check has shortened it yet.
 
-`make signoff` (about 8 hours 30 minutes from an empty build, by the stage times of runs X and Y) rebuilds every result (stack, synthesis, every stage, GDS), then runs the project's own checks (supply feed points, floorplan and layer rules on the final database, GDS layers, scan shift and four-state simulation on the final netlist), writes the hand-off views and runs `signoff run` on the whole configuration. `make handoff` gathers the GDS, LEF abstract, a Liberty timing model for each corner, netlist, SPEF, SDC of both modes and the stack script in `build/handoff`. Other targets: `make platform`, `make synth`, `make floorplan`, `make pdn`, `make scan`, `make global`, `make place`, `make cts`, `make grt`, `make route` (detailed routing, then the ECO in up to five passes of repair on extracted wires and routing of the changes, and up to two closing rounds for late port registers, in the same process), `make reroute` (a second detailed route of the whole design from the guides), `make vt` (threshold swaps with no wire changed), `make final`, `make gds`, `make check-floorplan`, `make check-layout`, `make check-scan`, `make check-xstate`, `make picture`, `make cases`. Results go to `build/`, which is never committed. The mutant proofs in `tests/proofs` run by hand (`sh tests/proofs/prove.sh`). The one-off trial scripts in `scripts/trials` (listed in its `README.rst`) are outside the build and CI; each runs on the databases of the run record that cites it, the grid trials of R22 at commit `661dcae`, and the upsizing stage of R23 (`eco_size.tcl`) at commit `0314ba8`.
+`make signoff` (about 8 hours 30 minutes from an empty build, by the stage times of runs X and Y) rebuilds every result (stack, synthesis, every stage, GDS), then runs the project's own checks (supply feed points, floorplan and layer rules on the final database, GDS layers, scan shift and four-state simulation on the final netlist), writes the hand-off views and runs `signoff run` on the whole configuration. `make handoff` gathers the GDS, LEF abstract, a Liberty timing model for each corner, netlist, SPEF, SDC of both modes and the stack script in `build/handoff`. Other targets: `make platform`, `make synth`, `make floorplan`, `make pdn`, `make scan`, `make global`, `make place`, `make cts`, `make grt`, `make route` (detailed routing, then the ECO in up to five passes of repair on extracted wires and routing of the changes, and up to two closing rounds for late port registers, in the same process), `make reroute` (a second detailed route of the whole design from the guides), `make vt` (threshold swaps for setup and slew, with no wire changed), `make final`, `make gds`, `make check-floorplan`, `make check-layout`, `make check-scan`, `make check-xstate`, `make picture`, `make cases`. Results go to `build/`, which is never committed. The mutant proofs in `tests/proofs` run by hand (`sh tests/proofs/prove.sh`). The one-off trial scripts in `scripts/trials` (listed in its `README.rst`) are outside the build and CI; each runs on the databases of the run record that cites it, the grid trials of R22 at commit `661dcae`, and the upsizing stage of R23 (`eco_size.tcl`) at commit `0314ba8`.
