@@ -55,6 +55,7 @@ X    661dcae  global route   -121.0    -10,598   -69.8      19                  
 X    661dcae  GDS            -17.6     -123      +10.0      19        0    175,160  25,646        R22
 Y    6218149  route (ECO)    -25.9     -30       +10.0      19        16                            R23
 Y    41379cb  GDS            +2.7      0.0       +7.3       19        0    175,252  25,659        R23
+Y    e4ab1f6  GDS            +2.7      0.0       +7.3       19        0    175,252  25,659        R23
 ===  =======  =============  ========  ========  =========  ========  ===  =======  ============  ========
 
 Run A kept SLVT in synthesis (39.1%, over the 32% limit) and was not placed.
@@ -121,7 +122,8 @@ registers counted with the scan ports, capture and port clocks in every
 pass, and two stages after routing: a second detailed route of the whole
 design and threshold swaps. Its route row is the routing stage's own
 figures after the ECO, with the violations of its last detailed route;
-its GDS row is the final stage's figures (R23).
+its GDS rows are the final stage's figures, the second with the slew step
+of the threshold stage (R23, section 6).
 Run D is a cut-down copy of the clock-tree stage (the tree without repair)
 followed by global routing; its timing is after the tree.
 
