@@ -243,8 +243,9 @@ those of section 5.
 - A detailed route of a few nets in a process of its own on a routed
   database does not work here (section 4).
 - Hold at the fast corner is +7.3 ps, under the flow's margin of 10 ps:
-  the threshold stage's swaps moved it and its undo keeps only paths under
-  10 ps that pass through a swapped cell.
+  the second detailed route moved it from the routing stage's +10.0 ps
+  (the threshold stage read +7.3 ps before and after its swaps), and no
+  stage after the routing stage repairs hold.
 - The capture-clock step's report gives the running index of its buffers
   as the count of new buffers in the later passes.
 - The upsizing stage that was tried and dropped is kept as

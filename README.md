@@ -45,8 +45,8 @@ Closed: the specification (`doc/spec.rst`), interface (`doc/interface.rst`), des
 
 Open (`signoff/pending` is empty):
 - A whole sign-off of commit `e4ab1f6`'s state. Run Y's whole run missed slew on one data pin (the update divider's `held_magnitude[22]`, 323.7 ps at SS against 320 ps, behind an LVT XOR2x2 and 35.6 fF of wire after the second detailed route); the threshold stage's slew step of `e4ab1f6` swaps that driver, and only `signoff run --only electrical` has judged the result (R23, sections 5 and 6).
-- The routing stage's later ECO passes judge pin swaps on nets without wire, so setup swings between passes (-15.3 to -25.9 ps), and their detailed routes of the changes left 16 violations from the second pass on. The second detailed route of the whole design (44 minutes) and the threshold swaps after it close both, and a detailed route of a few nets in a process of its own does not work on this database (R23, sections 3 and 4).
-- Hold at FF is +7.3 ps, inside the flow's 10 ps margin: the threshold swaps moved it.
+- The routing stage's later ECO passes judge pin swaps on nets without wire, so setup swings between passes (-11.8 to -25.9 ps), and their detailed routes of the changes left 16 violations from the second pass on. The second detailed route of the whole design (44 minutes) and the threshold swaps after it close both, and a detailed route of a few nets in a process of its own does not work on this database (R23, sections 3 and 4).
+- Hold at FF is +7.3 ps, inside the flow's 10 ps margin: the second detailed route moved it from the routing stage's +10.0 ps, and no stage after it repairs hold.
 - Global routing still has run X's 19 overflows at the first route, 12 of them over the bank field on M6, where the feed-row copies take tracks; the grid was not changed, and detailed routing cleared them (R22, R23).
 - Release 1.0 is not made.
 - The clock-net and slew repeaters (`flow/clock_repeaters.tcl`, `flow/slew_repeaters.tcl`) run in the ECO; the clock repeaters belong in the tree stage.
