@@ -223,6 +223,8 @@ XOR2x2 LVT to SLVT), no pin over the limit on the flow's extraction, setup
 its own ``--out`` on that final database (17:54 to 18:22): every electrical
 item passed, and the check failed only on the two slew rows of
 ``signoff/pending``, which no longer matched a miss and are removed. The
+``signoff run --only slack`` on the same database (18:33 to 18:59) passed
+36 of 36 items, setup +1.06 ps and hold +7.3 ps as in section 5. The
 whole sign-off of this state has not been run; the figures of record stay
 those of section 5.
 
@@ -230,7 +232,8 @@ those of section 5.
 =======
 
 - Slew, one pin in the whole sign-off (section 5); mended by the step of
-  section 6, which only ``signoff run --only electrical`` has judged. A
+  section 6, which only ``signoff run --only electrical`` and ``--only slack``
+  have judged. A
   whole sign-off of commit ``e4ab1f6``'s state is the next run.
 - The routing stage's later passes judge pin swaps on nets without wire
   (section 3), so setup swings between passes; repair there should leave

@@ -4,7 +4,7 @@ Humpback-PLT is the point-cloud attribute encoder of a volumetric-streaming SoC.
 
 ![Routed design of run Y, cells coloured by unit (blue query pipeline, green bank field, crossbar and arbiter, dark orange directory reader, walkers and sequencer, light orange close unit, purple output buffer, red fabric and configuration receiver, grey cells added by the flow without hierarchy; grey boxes are the SRAM macros, beige the notch, the bank channels and the corridor)](runs/r23_layout.png)
 
-The design is **not signed off**, and release 1.0 is not made. The figures of record are run Y's (R23): run X's stages up to global routing (commit `661dcae`, R22), then the routing stage at commit `6218149` and the two stages after it at commit `41379cb`, then `make signoff SIGNOFF_RECORD=--record` on that build with commit `41379cb` checked out (later commits change documents, records and the pending list, and commit `e4ab1f6` adds the slew step to the threshold stage, as below). Every project step passed; `signoff run` ended `SIGNOFF FAIL` with 25 checks passed. Setup at SS is met (+1.06 ps), hold is met (+7.3 ps at FF), the port registers lie within 32.4 ps of the mean, the crossing check passes, and the static drop at SS 0.63 V passes (2.63% on VDD, 2.77% on VSS). The one miss is slew: one data pin at 323.7 ps against 320 ps, in both modes. The slack and clocks checks also failed because their pending rows, written for run X's misses, no longer matched a miss; the rows are removed. `runs/signoff.csv` holds run Y's figures. After that run, commit `e4ab1f6` added a slew step to the threshold stage (the driver of a pin over the limit takes its SLVT twin); on run Y's build it swapped one driver, and `signoff run --only electrical` on the rebuilt final database passed every electrical item (R23, section 6). The whole sign-off of that state has not been run, so `signoff/pending` is empty but the design is not signed off.
+The design is **not signed off**, and release 1.0 is not made. The figures of record are run Y's (R23): run X's stages up to global routing (commit `661dcae`, R22), then the routing stage at commit `6218149` and the two stages after it at commit `41379cb`, then `make signoff SIGNOFF_RECORD=--record` on that build with commit `41379cb` checked out (later commits change documents, records and the pending list, and commit `e4ab1f6` adds the slew step to the threshold stage, as below). Every project step passed; `signoff run` ended `SIGNOFF FAIL` with 25 checks passed. Setup at SS is met (+1.06 ps), hold is met (+7.3 ps at FF), the port registers lie within 32.4 ps of the mean, the crossing check passes, and the static drop at SS 0.63 V passes (2.63% on VDD, 2.77% on VSS). The one miss is slew: one data pin at 323.7 ps against 320 ps, in both modes. The slack and clocks checks also failed because their pending rows, written for run X's misses, no longer matched a miss; the rows are removed. `runs/signoff.csv` holds run Y's figures. After that run, commit `e4ab1f6` added a slew step to the threshold stage (the driver of a pin over the limit takes its SLVT twin); on run Y's build it swapped one driver, and `signoff run --only electrical` and `--only slack` on the rebuilt final database passed every item (R23, section 6). The whole sign-off of that state has not been run, so `signoff/pending` is empty but the design is not signed off.
 
 ## RTL freeze
 
