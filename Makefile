@@ -38,7 +38,7 @@ OPENROAD_RUN = $(OPENROAD) -exit -no_init -threads $(THREADS)
 RUN_STAGE = cd $(PROJECT_ROOT) && $(STAGE_ENV) $(OPENROAD_RUN)
 
 .PHONY: all platform synth floorplan pdn scan global place picture check-floorplan ci-flow \
-	cts grt route reroute vt final gds handoff check-layout power-sources check-power-sources check-scan-final check-xstate-final signoff-run signoff check-scan check-xstate cases ci ci-vectors ci-function ci-early clean FORCE
+	cts grt route reroute vt final gds handoff check-layout power-sources check-power-sources check-scan-final check-xstate-final signoff-run signoff-release signoff check-scan check-xstate cases ci ci-vectors ci-function ci-early clean FORCE
 all: gds
 
 # ----------------------------------------------------------------------------
@@ -362,6 +362,8 @@ ci-early: $(FLOW_BUILD)/4_1_global.odb
 # Each step runs even when an earlier one failed, and the last line counts
 # them. The function checks need no layout, so they run beside the flow,
 # after the vectors have been written, with their output kept until the end.
+# The flow through global placement is built once; the flow checks and the
+# early sign-off then read it side by side (about 3 and 2 minutes).
 CI_LOGS  := $(BUILD)/ci
 
 ci:
@@ -379,10 +381,16 @@ ci:
 	$(MAKE) --no-print-directory ci-vectors; count ci-vectors $$?; \
 	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/ci-function.log 2>&1 & \
 	function_job=$$!; \
-	for step in ci-flow ci-early; do \
-		echo "ci: $$step"; \
-		$(MAKE) --no-print-directory $$step; count $$step $$?; \
-	done; \
+	echo "ci: global placement"; \
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/4_1_global.odb; count global-placement $$?; \
+	$(MAKE) --no-print-directory ci-early > $(CI_LOGS)/ci-early.log 2>&1 & \
+	early_job=$$!; \
+	echo "ci: ci-flow"; \
+	$(MAKE) --no-print-directory ci-flow; count ci-flow $$?; \
+	wait $$early_job; early_status=$$?; \
+	echo "ci: ci-early"; \
+	cat $(CI_LOGS)/ci-early.log; \
+	count ci-early $$early_status; \
 	wait $$function_job; function_status=$$?; \
 	echo "ci: ci-function"; \
 	cat $(CI_LOGS)/ci-function.log; \
@@ -420,6 +428,13 @@ signoff-run: $(FLOW_BUILD)/6_final.gds
 	mkdir -p build/signoff
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_RECORD) --out build/signoff/humpback_plt \
 		2>&1 | tee build/signoff/humpback_plt.log
+
+# The release bars: the whole configuration again, with nothing allowed to
+# stand open in signoff/pending.
+signoff-release: $(FLOW_BUILD)/6_final.gds
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_RUN_JOBS) --release --out build/signoff/release \
+		2>&1 | tee build/signoff/release.log
 
 signoff: $(FLOW_BUILD)/6_final.gds
 	@passed=0; failed=0; \
