@@ -1010,7 +1010,8 @@ M6     0.640 um  8.0 um      29.5%         grid stage of the present flow,
 The deck allows M7 no wider than 640 nm (M7.W.2), and the kit's width table
 for M7 ends at 0.544 um. Run T's 1.200 um M7 straps broke that rule 71
 times at sign-off, so the grid now has a 0.544 um M7 strap of each net
-every 5 um. This grid has not yet been routed or signed off.
+every 5 um. Runs X and Y are routed on this grid, and run Y passes the
+sign-off command with it (run record R24).
 
 Up to run M the grid had 0.288 um M6 straps on a 4.32 um pitch and 0.544 um
 M7 straps on a 6.4 um pitch (21.5% and 21.9%), and sign-off measured 5.09%
