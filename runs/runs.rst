@@ -56,6 +56,7 @@ X    661dcae  GDS            -17.6     -123      +10.0      19        0    175,1
 Y    6218149  route (ECO)    -25.9     -30       +10.0      19        16                            R23
 Y    41379cb  GDS            +2.7      0.0       +7.3       19        0    175,252  25,659        R23
 Y    e4ab1f6  GDS            +2.7      0.0       +7.3       19        0    175,252  25,659        R23
+Y    32e25a4  sign-off       +1.1      0.0       +7.3       19        0    175,252  25,659        R24
 ===  =======  =============  ========  ========  =========  ========  ===  =======  ============  ========
 
 Run A kept SLVT in synthesis (39.1%, over the 32% limit) and was not placed.
@@ -124,6 +125,8 @@ design and threshold swaps. Its route row is the routing stage's own
 figures after the ECO, with the violations of its last detailed route;
 its GDS rows are the final stage's figures, the second with the slew step
 of the threshold stage (R23, section 6).
+Its sign-off row is the whole sign-off of that GDS (SIGNOFF PASS) at commit
+``32e25a4``, with sign-off's own slack figures (R24).
 Run D is a cut-down copy of the clock-tree stage (the tree without repair)
 followed by global routing; its timing is after the tree.
 
